@@ -1,0 +1,172 @@
+============================
+Langur-D2H integration notes
+============================
+
+Langur-D2H sits between the 16 engines and the cache in front of the x16 CXL port, and is delivered as one hard block, ``langur_d2h``.
+These notes give what the chip must provide around it.
+Its ports and their behaviour are in the Langur-D2H interface specification.
+
+
+Link layer
+==========
+
+The link layer drives the cache port.
+Its flit packer uses a D2H request in the cycle in which it arrives.
+Around a core reset it must follow three rules, because credit returns have no handshake and request ids carry only a one-bit epoch.
+
+#. It restarts its D2H credit state with ``rst_core_n``. The block's request and data pools are 0 when it leaves reset, and every credit given before the reset is forgotten on both sides.
+#. It returns its initial credits, and any later ones, only in cycles in which ``d2h_crd_ready`` is 1. Returns in other cycles are lost.
+#. It discards every response to a request issued before the core reset. Two core resets bring the epoch bit back to its old value, so the block's own epoch check does not cover a response that outlives two resets.
+
+The block can still present a D2H request in the two ``clk_core`` cycles after the first edge that samples ``rst_core_n`` low.
+Such a request was issued before the reset and falls under the third rule, and its credit under the first.
+
+The link layer gives at most 64 credits of each kind and returns at most 3 of each kind per cycle.
+A data credit is reserved for snoop responses in every cycle in which the pool has one, and an unused reservation is out of the pool for two cycles.
+For engine writes to flow, the link layer must therefore give more than ``DATA_RESERVE`` + 3 data credits, which is 6 or more at the reset value of 2.
+
+The host answers every D2H request exactly once, with its id, and no earlier than the cycle after the request.
+
+
+Engines
+=======
+
+* An engine takes a completion in every cycle, because completions have no ready.
+* On a core reset an engine treats every request without a completion as lost. It gets no completion for any of them.
+* The block does not check tags. An engine that reuses a tag gets one completion for each request.
+
+
+Clocks
+======
+
+``clk_core`` is the 900 MHz clock.
+``clk_axil`` is made outside the block from the ``clk_core`` source, divided by two, so that its rising edges coincide with every second rising edge of ``clk_core`` at the block's pins.
+There is no asynchronous crossing between them, and every path between the domains is timed as synchronous.
+
+The skew between the ``clk_core`` and ``clk_axil`` pins must stay within 10 ps, either way, at every corner.
+The SDC adds those 10 ps to the uncertainty between the two clocks in both directions, which makes it 43 ps for setup and 18 ps for hold.
+Inside the block the ``clk_axil`` tree is balanced to the ``clk_core`` insertion delay at the registers.
+
+The AXI4-Lite ports are timed against ``clk_axil`` at its own pin.
+
+
+Resets
+======
+
+``rst_core_n`` and ``rst_axil_n`` are active low and asynchronous at the pins, and each is synchronized in its own domain.
+Either can be asserted alone at any time, in the middle of traffic.
+Each must be held low for at least two cycles of its domain's clock so that at least one edge samples it low.
+At power-up both are asserted.
+
+An AXI reset alone leaves core traffic running with the default register values.
+The AXI4-Lite master is expected to be reset with it, since a transaction in flight gets no response.
+
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Ports, in order
+     - Layers
+   * - West
+     - Engines 0 to 7, north to south, each engine's pins together
+     - M4, M6
+   * - South
+     - Engines 8 to 15, west to east, each engine's pins together
+     - M5, M7
+   * - East
+     - Cache port (``d2h_*``, ``h2d_*``)
+     - M4, M6
+   * - North
+     - ``clk_core``, ``clk_axil``, ``rst_core_n``, ``rst_axil_n``, AXI4-Lite, grant trace, scan
+     - M5, M7
+
+Signals are routed on M1 to M7 inside the block, and M8 and M9 carry its power mesh.
+
+
+Port budgets, drivers and loads
+===============================
+
+The chip may spend these delays outside the block, on every input before the pin and on every output after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Ports
+     - Clock
+     - Outside the block
+     - Inside the block
+   * - ``d2h_*``, ``h2d_*``
+     - ``clk_core``
+     - 722 ps (65%)
+     - 389 ps
+   * - ``eng_*``
+     - ``clk_core``
+     - 500 ps (45%)
+     - 611 ps
+   * - ``trace_*``
+     - ``clk_core``
+     - 500 ps (45%)
+     - 611 ps
+   * - ``axil_*``
+     - ``clk_axil``
+     - 890 ps (40%)
+     - 1,333 ps
+   * - ``scan_*``, in shift
+     - 10 ns shift clocks
+     - 5 ns (50%)
+     - 5 ns
+
+Every cache-port input goes straight into a flop beside its pin, and every cache-port output comes straight from one.
+Engine, completion and trace outputs are flop outputs.
+The AXI4-Lite readies are combinational from flops, and every other AXI4-Lite output is a flop output.
+
+The block is timed with a ``BUFx2_ASAP7_75t_L`` driving every input and 10 fF on every output, in every mode.
+A stronger driver or a lighter load is safe.
+A weaker driver or a heavier load needs a buffer or a register outside.
+
+
+Power grid
+==========
+
+The block's supply pins are the straps of its M8 and M9 mesh, VDD and VSS.
+The parent connects to them on M9.
+
+The static IR-drop limit of 2% a rail (14 mV at the typical 0.7 V) is spent entirely inside the block, from its pins to the cell rails.
+The drop of the parent's grid down to these pins adds to it, and belongs to the parent's own budget.
+
+At full load the macros draw 36 mW, that is 16 queue macros at 2.0 mW and 4 tag macros at 1.0 mW.
+The logic's power, from the sustained workload on the routed netlist, is recorded with the first routed run.
+
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port
+     - Use
+   * - ``scan_en``
+     - 1 in shift, 0 in functional mode. It also opens every clock gate
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - Chains 0 to 6, on ``clk_core``
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - Chain 7, on ``clk_axil``
+
+Both clocks run at 100 MHz in shift.
+The scan flops have inverting outputs, so a chain of odd length returns its input inverted.
+The chain lengths are recorded at RTL freeze, and the longest core chain is about 1,150 flops (estimate).
+
+
+Hand-off views
+==============
+
+The block is handed over as GDS, LEF, Liberty, netlist, SPEF and SDC, built from the routed database of each revision.
+Timing in the Liberty on paths through the SRAM macros rests on their typical-only Liberty, derated by 10%, and is an estimate.
