@@ -1,0 +1,52 @@
+include = "signoff/langur_d2h.limits.toml"
+design = "design.json"
+patience = 3
+# clk_axil is clk_core divided by two outside the block, with aligned rising edges
+related_clocks = [["clk_core", "clk_axil"]]
+
+[files]
+synth = "build/synth/langur_d2h.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+# Power reads copies of the kit's Liberty with the internal and leakage power removed, so that each
+# macro counts exactly the specification's figure under [power]. Timing in the copies is unchanged.
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/kit/fakeregfile_64x64.lib" }
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { typical = "build/kit/fakeregfile_32x46.lib" }
+model = ["macros/fakeregfile_32x46.v"]
+
+# CLOCKS AND CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axil_n"]
+reason = "asynchronous at the pins, each synchronized by two flops in its own domain"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement"
+
+# POWER
+[power]
+mode = "func"
+workload = "test=workload"
