@@ -1,0 +1,34 @@
+SYNTH = gatesyn
+PNR = laypnr
+SIM = poppy
+EQUIV = eqcheck
+
+# SYNTHESIS
+SYNTH_DIR = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+SYNTH_COMMAND = $(SYNTH) tools/synth.tcl $(SYNTH_DIR) constraints/func.sdc $(RTL)
+
+build/stamps/synth: $(RTL) tools/synth.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl FORCE
+	$(call stamp,$(SYNTH_COMMAND))
+
+$(SYNTH_NETLIST): build/stamps/synth
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/cell_counts.txt
+
+# EQUIVALENCE
+# The netlist is the synthesized one unless a later stage names its own, and the synthesis stages guide
+# the proof in either case
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR = build/eqcheck
+EQUIV_COMMAND = SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/eqcheck.sh $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(RTL)
+
+build/stamps/eqcheck: $(EQUIV_NETLIST) $(RTL) tools/eqcheck.sh FORCE
+	$(call stamp,$(EQUIV_COMMAND))
+
+$(EQUIV_DIR)/passed: build/stamps/eqcheck
+	@mkdir -p $(EQUIV_DIR)
+	@rm -f $@
+	$(EQUIV_COMMAND) > $(EQUIV_DIR)/run.log 2>&1 || { tail -30 $(EQUIV_DIR)/run.log; exit 1; }
+	@grep -h 'Verdict' $(EQUIV_DIR)/run.log | tee $@
