@@ -1,0 +1,96 @@
+TOP = langur_d2h
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF = signoff
+
+.PHONY: all synth synth-timing eqcheck kit model bench early ci signoff
+.DELETE_ON_ERROR:
+
+all: synth
+
+# CONTENT STAMPS
+# A stamp holds the hashes of its inputs and the command that reads them. It is rewritten only when one of
+# them changes, so the stage behind it is redone for a change of content and not of file dates, and a new
+# checkout beside an existing build folder redoes nothing.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+FORCE:
+
+# SYNTHESIS AND EQUIVALENCE
+include tools/tools.mk
+
+synth: $(SYNTH_NETLIST)
+
+eqcheck: $(EQUIV_DIR)/passed
+
+# NETLIST TIMING
+# The synthesized netlist at the slow corner with ideal clocks and no wires, in each mode
+TIMING_REPORTS = $(SYNTH_DIR)/timing_func.txt $(SYNTH_DIR)/timing_shift.txt
+
+build/stamps/synth-timing: $(SYNTH_NETLIST) scripts/netlist_timing.tcl $(wildcard constraints/*.sdc) FORCE
+	$(call stamp,timing)
+
+$(SYNTH_DIR)/timing_%.txt: build/stamps/synth-timing
+	NETLIST=$(SYNTH_NETLIST) SDC=constraints/$*.sdc REPORT=$@ sta -no_splash -exit scripts/netlist_timing.tcl > $(SYNTH_DIR)/timing_$*.log 2>&1
+
+synth-timing: $(TIMING_REPORTS)
+	@grep -H 'worst slack' $(TIMING_REPORTS)
+
+# MACRO VIEWS FOR POWER
+# Power analysis reads copies of the macros' Liberty without internal and leakage power
+KIT_SOURCE = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_LIBS = build/kit/fakeregfile_64x64.lib build/kit/fakeregfile_32x46.lib
+
+build/stamps/kit: scripts/macro_timing_lib.tcl $(KIT_LIBS:build/kit/%=$(KIT_SOURCE)/%) FORCE
+	$(call stamp,kit)
+
+build/kit/%.lib: build/stamps/kit
+	tclsh scripts/macro_timing_lib.tcl $(KIT_SOURCE)/$*.lib $@
+
+kit: $(KIT_LIBS)
+
+# LAYOUT AND MODELS
+ifneq ($(wildcard flow/stages.mk),)
+include flow/stages.mk
+endif
+
+ifneq ($(wildcard formal/model.mk),)
+include formal/model.mk
+else
+model:
+	@echo "formal/model.mk is missing, so there is no model to check" >&2
+	@exit 1
+endif
+
+# BENCH AND EARLY SIGN-OFF
+CI_CHECKS ?= lock,design,bench
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/bench
+
+early: $(EARLY_INPUT) kit
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+# CI
+# The layout include may set CI_LAYOUT to the flow through global placement, with CI_NETLIST and CI_DEF
+# as its last netlist and placed DEF. Without it, CI proves and judges the synthesized netlist.
+CI_LAYOUT ?=
+CI_NETLIST ?= $(SYNTH_NETLIST)
+CI_DEF ?= $(SYNTH_NETLIST)
+
+ci: bench $(CI_LAYOUT)
+	$(MAKE) eqcheck early EQUIV_NETLIST=$(CI_NETLIST) EARLY_INPUT=$(CI_DEF)
+
+# SIGN-OFF
+# The layout include adds its final stages and own checks to SIGNOFF_BUILD, and the ECO's configuration
+# to SIGNOFF_CONFIGS. Every configuration is run, and the target fails if any of them fails.
+SIGNOFF_BUILD += kit synth eqcheck
+SIGNOFF_CONFIGS += $(SIGNOFF_CONFIG)
+
+signoff: $(SIGNOFF_BUILD)
+	status=0; for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run $$config || status=1; done; exit $$status
