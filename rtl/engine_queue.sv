@@ -23,6 +23,7 @@ module engine_queue #(
   output logic                    cand_valid,
   output logic [1:0]              cand_class,
   output logic [WINDOW_DEPTH-1:0] cand_vec,
+  output logic [4:0]              cand_idx,
   output logic                    cand_rec_hit,
 
   input  logic                    grant,
@@ -280,6 +281,7 @@ module engine_queue #(
   assign cand_valid = slot_valid[rp];
   assign cand_class = slot_data[rp][17:16];
   assign cand_vec = slot_vec[rp];
+  assign cand_idx = slot_idx[rp];
   assign cand_rec_hit = slot_rec_hit[rp];
 
   // HELD SLOT

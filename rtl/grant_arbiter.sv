@@ -9,6 +9,7 @@ module grant_arbiter #(
   input  logic [15:0]                         cand_valid,
   input  logic [15:0][1:0]                    cand_class,
   input  logic [15:0][WINDOW_DEPTH-1:0]       cand_vec,
+  input  logic [15:0][4:0]                    cand_idx,
   input  logic [15:0]                         cand_rec_hit,
   input  logic [15:0][4:0]                    held_idx,
 
@@ -42,7 +43,6 @@ module grant_arbiter #(
 
   localparam int ENGINES = 16;
 
-  logic [ENGINES-1:0][4:0]              cand_idx;
   logic [ENGINES-1:0]                   open_hit;
   logic [ENGINES-1:0]                   block_hit;
   logic [ENGINES-1:0]                   attach_hit;
@@ -76,17 +76,8 @@ module grant_arbiter #(
 
   // USABLE ENTRIES
   // A line is never in two entries, so a candidate vector has at most one bit set. The entries
-  // that last cycle's grant still masks are found by comparing its encoded index, which keeps a
-  // decode off the path from grant_q to the grant.
-  always_comb begin
-    for (int e = 0; e < ENGINES; e++) begin
-      cand_idx[e] = '0;
-      for (int k = 0; k < WINDOW_DEPTH; k++) begin
-        cand_idx[e] = cand_idx[e] | ({5{cand_vec[e][k]}} & 5'(k));
-      end
-    end
-  end
-
+  // that last cycle's grant still masks are found by comparing the head's registered encoded
+  // index, which keeps a decode off the path from grant_q to the grant.
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
       open_hit[e] = 1'b0;

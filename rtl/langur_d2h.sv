@@ -94,6 +94,7 @@ module langur_d2h #(
   logic [ENGINES-1:0]                   cand_valid;
   logic [ENGINES-1:0][1:0]              cand_class;
   logic [ENGINES-1:0][WINDOW_DEPTH-1:0] cand_vec;
+  logic [ENGINES-1:0][4:0]              cand_idx;
   logic [ENGINES-1:0]                   cand_rec_hit;
   logic [ENGINES-1:0]                   grant;
   logic [ENGINES-1:0][45:0]             held_addr;
@@ -128,6 +129,7 @@ module langur_d2h #(
       .cand_valid   (cand_valid[e]),
       .cand_class   (cand_class[e]),
       .cand_vec     (cand_vec[e]),
+      .cand_idx     (cand_idx[e]),
       .cand_rec_hit (cand_rec_hit[e]),
       .grant        (grant[e]),
       .held_addr    (held_addr[e]),
@@ -166,6 +168,7 @@ module langur_d2h #(
     .cand_valid        (cand_valid),
     .cand_class        (cand_class),
     .cand_vec          (cand_vec),
+    .cand_idx          (cand_idx),
     .cand_rec_hit      (cand_rec_hit),
     .held_idx          (held_idx),
     .merge_open        (merge_open),
