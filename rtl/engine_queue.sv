@@ -1,6 +1,6 @@
 // Request queue of one engine, from its port to the two head slots seen by the arbiter.
 module engine_queue #(
-  parameter int WINDOW_DEPTH = 24
+  parameter int WINDOW_DEPTH = 19
 ) (
   input  logic                    clk,
   input  logic                    rst,

@@ -1,6 +1,6 @@
 // One-cycle grant loop over the sixteen engine heads.
 module grant_arbiter #(
-  parameter int WINDOW_DEPTH = 24
+  parameter int WINDOW_DEPTH = 19
 ) (
   input  logic                                clk,
   input  logic                                rst,

@@ -1,6 +1,6 @@
 // Device-to-host request admission and fairness unit for sixteen engines.
 module langur_d2h #(
-  parameter int WINDOW_DEPTH = 24
+  parameter int WINDOW_DEPTH = 19
 ) (
   input  logic           clk_core,
   input  logic           clk_axil,

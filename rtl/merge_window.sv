@@ -1,6 +1,6 @@
 // Merge window of in-flight read lines, with their merged tags and the completion fan-out.
 module merge_window #(
-  parameter int WINDOW_DEPTH = 24
+  parameter int WINDOW_DEPTH = 19
 ) (
   input  logic                                 clk,
   input  logic                                 rst,
@@ -247,12 +247,10 @@ module merge_window #(
   // TAG MACROS
   // Macro m holds engines 4m to 4m+3, slot j at bits 11j+10:11j. An allocation writes every
   // word in full, clearing the other engines' slots, and a merge writes one slot through the mask.
-  always_comb begin
-    slot_word = '0;
-    slot_mask = '0;
-    slot_word[11 * issue_engine[1:0] +: 11] = {1'b1, issue_tag};
-    slot_mask[11 * issue_engine[1:0] +: 11] = '1;
-  end
+  // The slot is placed by a shift and not by a variable part-select write. Yosys reads that write
+  // as a shift by a negative amount, and Verilator gets the select it writes back for it wrong.
+  assign slot_word = 46'({1'b1, issue_tag}) << (11 * issue_engine[1:0]);
+  assign slot_mask = 46'(11'h7ff) << (11 * issue_engine[1:0]);
 
   // The merge flag is a register, so the address and mask do not wait for the allocation decision.
   assign tag_waddr = merge_valid ? merge_entry : rec_entry;

@@ -1,5 +1,5 @@
 module langur_d2h_model #(
-  parameter int WINDOW_DEPTH = 24
+  parameter int WINDOW_DEPTH = 19
 ) (
   input  logic          clk_core,
   input  logic          clk_axil,
