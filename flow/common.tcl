@@ -1,0 +1,191 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+proc library_files {} {
+  global platform_dir flavours corner macro_masters
+  set lefs {}
+  set libs {}
+  foreach flavour $flavours {
+    set tag [string map {VT ""} $flavour]
+    lappend lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      lappend libs [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] 0]
+    }
+  }
+  foreach macro $macro_masters {
+    lappend lefs $platform_dir/lef/$macro.lef
+    lappend libs $platform_dir/lib/NLDM/$macro.lib
+  }
+  return [list $lefs $libs]
+}
+
+proc read_timing_setup {libs} {
+  global sdc_file platform_dir dont_use threads
+  foreach lib $libs {
+    read_liberty $lib
+  }
+  set_thread_count $threads
+  if {![file exists $sdc_file]} {
+    error "constraints $sdc_file not found"
+  }
+
+  # A constraint that matches nothing stops the flow.
+  close [file tempfile log]
+  log_begin $log
+  read_sdc $sdc_file
+  log_end
+  set unmatched [regexp -all -line -- {not found|does nothing} [read_file $log]]
+  file delete $log
+  if {$unmatched > 0} {
+    error "$unmatched constraints in $sdc_file match nothing"
+  }
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use
+}
+
+proc open_stage {stage} {
+  global pnr_dir signal_layers clock_layers
+  lassign [library_files] lefs libs
+  read_db $pnr_dir/$stage.odb
+  read_timing_setup $libs
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc save_stage {stage} {
+  global pnr_dir
+  file mkdir $pnr_dir
+  write_db $pnr_dir/$stage.odb
+  write_def $pnr_dir/$stage.def
+  write_verilog $pnr_dir/$stage.v
+}
+
+proc report_stage {stage} {
+  global pnr_dir
+  file mkdir $pnr_dir/reports
+  set report $pnr_dir/reports/$stage.rpt
+  report_design_area > $report
+  report_cell_usage >> $report
+  report_worst_slack -max -digits 1 >> $report
+  report_tns -max -digits 1 >> $report
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report
+
+  # The specification allows at most a quarter of the cells in SLVT.
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set channel [open $report a]
+  puts $channel [format "SLVT cells: %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]]
+  close $channel
+  puts "report: $report"
+}
+
+proc read_file {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# Endpoints without a check, unclocked registers, loops and stray generated clocks stop the flow.
+# check_setup also lists endpoints that only a set_max_delay bounds (the reset synchronizers' first
+# stages), although the timer times them; an endpoint counts as unconstrained only when no timed
+# path reaches it.
+proc check_constraints {report} {
+  file mkdir [file dirname $report]
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
+  set findings 0
+  set section ""
+  foreach line [split [read_file $report] "\n"] {
+    if {[string match Warning* $line]} {
+      set section [expr {[string match "*unconstrained endpoints*" $line] ? "endpoints" : "other"}]
+      if {$section eq "other"} {
+        incr findings
+      }
+      continue
+    }
+    set name [string trim $line]
+    if {$section ne "endpoints" || $name eq ""} {
+      continue
+    }
+    set endpoint [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $endpoint] == 0} {
+      set endpoint [get_ports -quiet $name]
+    }
+    if {[llength $endpoint] == 0 || [llength [find_timing_paths -to $endpoint -path_delay max]] == 0} {
+      puts "unconstrained endpoint: $name"
+      incr findings
+    }
+  }
+  if {$findings > 0} {
+    error "constraints leave $findings gaps, see $report"
+  }
+}
+
+# The grant arbiter is its registers, found by name, and the logic that feeds only them, because
+# synthesis names only registers after their module. The fan-in cone of the registers, back to
+# other registers and ports, is pruned of every cell that also drives something outside it.
+proc arbiter_instances {} {
+  global arbiter_cells
+  set cone {}
+  set frontier {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $arbiter_cells [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      dict set cone $inst 1
+      lappend frontier $inst
+    }
+  }
+  while {[llength $frontier] > 0} {
+    set frontier [lassign $frontier inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set source [$driver getInst]
+        if {![$driver isOutputSignal] || [dict exists $cone $source] || [$source findITerm CLK] ne "NULL" \
+            || [[$source getMaster] isBlock]} {
+          continue
+        }
+        dict set cone $source 1
+        lappend frontier $source
+      }
+    }
+  }
+
+  set pruned 1
+  while {$pruned} {
+    set pruned 0
+    foreach inst [dict keys $cone] {
+      if {[$inst findITerm CLK] ne "NULL"} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+          continue
+        }
+        set outside [llength [$net getBTerms]]
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![dict exists $cone [$load getInst]]} {
+            incr outside
+          }
+        }
+        if {$outside > 0} {
+          dict unset cone $inst
+          set pruned 1
+          break
+        }
+      }
+    }
+  }
+  return [dict keys $cone]
+}

@@ -1,0 +1,79 @@
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# DESIGN AND PATHS
+set top langur_d2h
+set netlist [setting_from_env NETLIST build/synth/langur_d2h.v]
+set sdc_file [setting_from_env SDC constraints/func.sdc]
+set pnr_dir [setting_from_env PNR_DIR build/pnr]
+set platform_dir [setting_from_env PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set threads [setting_from_env PNR_THREADS 8]
+
+# LIBRARIES
+set flavours {LVT SLVT}                ;# LVT first: flops, clock buffers and taps
+set corner SS
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set macro_masters {fakeregfile_64x64 fakeregfile_32x46}
+set dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDFL*
+  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+}
+
+# FLOORPLAN
+set core_utilization 50                ;# cells with scan flops plus macros, over the core
+set core_aspect 1.4                    ;# width over height
+set core_outline [setting_from_env CORE_OUTLINE {}]   ;# {width height} in um, fixed at RTL freeze
+set core_margin 2.16
+set site asap7sc7p5t
+set macro_halo 2.0
+set queue_channel 10.0                 ;# between the two west queue columns
+set east_channel 18.0                  ;# tag macros to the east edge, for the cache-port registers
+set south_channel 10.0                 ;# west columns to the first south queue macro
+set tag_gap 4.0
+set queue_macro_engine {^[^0-9]*([0-9]+)}     ;# engine index in a queue macro's name
+set tag_macro_index {^[^0-9]*([0-9]+)}        ;# tag macro index in its name
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_corner_keepout 3.0
+
+# ROUTING LAYERS
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# POWER GRID
+set rail_width 0.018
+# Straps at twice these pitches left a static drop of about 3% at the cells, so M5 and M6 repeat
+# every 5.4 um and M7 to M9 every 10.8 um.
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.35}
+set m6_strap {width 0.16 spacing 0.096 pitch 5.4 offset 1.35}
+set m7_strap {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
+set m8_strap {width 1.6 spacing 1.6 pitch 10.8 offset 2.7}
+set m9_strap {width 1.6 spacing 1.6 pitch 10.8 offset 2.7}
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 1.3}
+set cut_pitch_m6_m7 {0.34 0.08}       ;# V6 needs 45 nm between cuts, pdngen's default gives 34
+set cut_pitch_m7_m8 0.078
+set cut_pitch_m8_m9 0.114
+set m8_m9_rc {M8 8.4e-3 M9 8.9e-3}     ;# kohm per um as in setRC.tcl, which leaves them at zero
+
+# PLACEMENT
+set place_density 0.60
+set arbiter_cells {u_arbiter*}         ;# grant arbiter, held below the average density for the late change
+set arbiter_padding 3                  ;# sites on each side of every arbiter cell
+
+# SCAN
+set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_chains {clk_core {0 1 2 3 4 5 6} clk_axil {7}}
+set async_inputs {rst_core_n rst_axil_n}
+set scan_band 3.0                      ;# um, height of the bands that a chain snakes across
+set scan_chain_file $pnr_dir/scan_chains.txt
+
+# REPAIR
+set port_buffer BUFx2_ASAP7_75t_L
+set setup_margin 0
+set max_utilization 70

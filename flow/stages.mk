@@ -1,0 +1,85 @@
+# FLOORPLAN TO DETAILED PLACEMENT
+PNR_DIR ?= build/pnr
+PNR_NETLIST ?= build/synth/langur_d2h.v
+PNR_SDC ?= constraints/func.sdc
+PNR_COMMON := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc)
+PNR_ENV = NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) PNR_DIR=$(PNR_DIR)
+OPENROAD ?= openroad
+
+define pnr_stage
+	@mkdir -p $(PNR_DIR)/logs
+	@echo "layout: $(1)"
+	@$(PNR_ENV) $(PNR) -exit flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 || \
+	  { tail -n 30 $(PNR_DIR)/logs/$(1).log; echo "layout: $(1) failed, see $(PNR_DIR)/logs/$(1).log"; exit 1; }
+endef
+
+# Each stage reads the database of the one before it; the first reads the synthesized netlist.
+PNR_INPUT_floorplan := $(PNR_NETLIST)
+PNR_INPUT_pdn := $(PNR_DIR)/floorplan.odb
+PNR_INPUT_scan_swap := $(PNR_DIR)/pdn.odb
+PNR_INPUT_place := $(PNR_DIR)/scan_swap.odb
+PNR_INPUT_scan_stitch := $(PNR_DIR)/place.odb
+PNR_INPUT_detail_place := $(PNR_DIR)/scan_stitch.odb
+PNR_STAGES := floorplan pdn scan_swap place scan_stitch detail_place
+
+define pnr_rules
+build/stamps/pnr_$(1): flow/$(1).tcl $(PNR_COMMON) $(PNR_INPUT_$(1)) FORCE
+	$$(call stamp,$(PNR_ENV) $(PNR) -exit flow/$(1).tcl)
+
+$(PNR_DIR)/$(1).odb: build/stamps/pnr_$(1)
+	$$(call pnr_stage,$(1))
+
+$(PNR_DIR)/$(1).def $(PNR_DIR)/$(1).v: $(PNR_DIR)/$(1).odb
+endef
+$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_rules,$(stage))))
+
+.PHONY: floorplan pdn scan-swap place scan-stitch detail-place layout-picture check-floorplan check-floorplan-cases layout-ci
+floorplan: $(PNR_DIR)/floorplan.odb
+pdn: $(PNR_DIR)/pdn.odb
+scan-swap: $(PNR_DIR)/scan_swap.odb
+place: $(PNR_DIR)/place.odb
+scan-stitch: $(PNR_DIR)/scan_stitch.odb
+detail-place: $(PNR_DIR)/detail_place.odb
+
+# PICTURE
+layout-picture: $(PNR_DIR)/layout.png
+
+$(PNR_DIR)/layout.png: flow/picture.tcl $(PNR_DIR)/detail_place.def
+	@PNR_DIR=$(PNR_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \
+	  > $(PNR_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/picture.log; exit 1; }
+
+# FLOORPLAN AND SCAN CHECK
+# Every case in tests/cases/floorplan_CHECK_*.tcl spoils the placed design in one way, and the
+# check must then fail on CHECK.
+CHECK_STAGE ?= detail_place
+
+check-floorplan: $(PNR_DIR)/$(CHECK_STAGE).def scripts/check_floorplan.tcl
+	@mkdir -p $(PNR_DIR)/logs
+	@PNR_DIR=$(PNR_DIR) CHECK_DEF=$(PNR_DIR)/$(CHECK_STAGE).def $(OPENROAD) -no_init -exit \
+	  scripts/check_floorplan.tcl > $(PNR_DIR)/logs/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E "^(pass|FAIL|floorplan check)" $(PNR_DIR)/logs/check_floorplan.log; \
+	  grep -q "^floorplan check: 0 failures" $(PNR_DIR)/logs/check_floorplan.log && [ $$status -eq 0 ]
+
+check-floorplan-cases: $(PNR_DIR)/$(CHECK_STAGE).def scripts/check_floorplan.tcl
+	@mkdir -p $(PNR_DIR)/logs
+	@for case in tests/cases/floorplan_*.tcl; do \
+	  name=$$(basename $$case .tcl); check=$$(echo $$name | cut -d_ -f2); \
+	  log=$(PNR_DIR)/logs/case_$$name.log; \
+	  if PNR_DIR=$(PNR_DIR) CHECK_DEF=$(PNR_DIR)/$(CHECK_STAGE).def CHECK_CASE=$$case \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "$$case: the check passed a spoiled design"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$check:" $$log || { echo "$$case: no failure of $$check, see $$log"; exit 1; }; \
+	  echo "$$case: $$(grep -m1 "^FAIL $$check:" $$log)"; \
+	done
+
+# CI
+# CI runs the flow on to the legal placement, since the macro keep-outs hold only once cells sit
+# in rows, holds it to the floorplan and scan targets, and proves and judges its netlist and DEF.
+CI_LAYOUT = layout-ci
+CI_NETLIST = $(PNR_DIR)/detail_place.v
+CI_DEF = $(PNR_DIR)/detail_place.def
+
+layout-ci: check-floorplan check-floorplan-cases
+
+SIGNOFF_BUILD += check-floorplan

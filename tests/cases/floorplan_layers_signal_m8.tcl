@@ -1,0 +1,2 @@
+# Signal routing allowed onto M8, which carries power.
+set signal_layers M2-M8
