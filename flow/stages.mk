@@ -26,10 +26,8 @@ define pnr_rules
 build/stamps/pnr_$(1): flow/$(1).tcl $(PNR_COMMON) $(PNR_INPUT_$(1)) FORCE
 	$$(call stamp,$(PNR_ENV) $(PNR) -exit flow/$(1).tcl)
 
-$(PNR_DIR)/$(1).odb: build/stamps/pnr_$(1)
+$(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def $(PNR_DIR)/$(1).v &: build/stamps/pnr_$(1)
 	$$(call pnr_stage,$(1))
-
-$(PNR_DIR)/$(1).def $(PNR_DIR)/$(1).v: $(PNR_DIR)/$(1).odb
 endef
 $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_rules,$(stage))))
 
