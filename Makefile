@@ -66,6 +66,10 @@ model:
 	@exit 1
 endif
 
+# OWN CHECKS
+# Scan flush through every chain, the four-state reset simulation and the SLVT share
+include scripts/checks.mk
+
 # BENCH AND EARLY SIGN-OFF
 CI_CHECKS ?= lock,design,bench
 EARLY_INPUT ?= $(SYNTH_NETLIST)

@@ -1,0 +1,56 @@
+# NETLIST CHECKS
+# Each check reads the netlist as it stands and never rebuilds it, and a missing netlist fails
+CHECK_NETLIST ?= build/pnr/detail_place.v
+CHECK_CHAINS ?= build/pnr/scan_chains.txt
+SLVT_LIMIT ?= 25
+CHECK_ENV = SIM=$(SIM)
+
+.PHONY: check-scan check-reset check-reset-rtl check-reset-netlist check-slvt check-cases
+
+check-scan:
+	$(CHECK_ENV) scripts/scan_flush $(CHECK_NETLIST) $(CHECK_CHAINS)
+
+check-reset: check-reset-rtl check-reset-netlist
+
+check-reset-rtl:
+	$(CHECK_ENV) scripts/reset_check --rtl $(RTL)
+
+check-reset-netlist:
+	$(CHECK_ENV) scripts/reset_check --netlist $(CHECK_NETLIST)
+
+check-slvt:
+	scripts/slvt_share $(CHECK_NETLIST) --limit $(SLVT_LIMIT)
+
+# BAD INPUTS
+# Every case in tests/cases/ spoils a copy of the netlist, the chain file or the RTL under CASES_DIR.
+# The check must then fail, and with the message given.
+CASES_DIR = build/checks/cases
+
+define expect_failure
+	@mkdir -p $(CASES_DIR)
+	@if $(CHECK_ENV) $(2) > $(CASES_DIR)/$(1).log 2>&1; then \
+	  echo "$(1): the check passed a bad input, see $(CASES_DIR)/$(1).log"; exit 1; fi
+	@grep -Eq '$(3)' $(CASES_DIR)/$(1).log || \
+	  { echo "$(1): the check failed without '$(3)', see $(CASES_DIR)/$(1).log"; exit 1; }
+	@echo "$(1): $$(grep -Em1 '$(3)' $(CASES_DIR)/$(1).log)"
+endef
+
+check-cases:
+	@python3 tests/cases/scan_chain_cut.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(CASES_DIR)/scan_chain_cut
+	$(call expect_failure,scan_chain_cut,scripts/scan_flush $(CASES_DIR)/scan_chain_cut/netlist.v \
+	  $(CHECK_CHAINS) --work $(CASES_DIR)/scan_chain_cut/run,^FAIL chain 3 .*does not shift)
+	@python3 tests/cases/scan_flop_bypassed.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(CASES_DIR)/scan_flop_bypassed
+	$(call expect_failure,scan_flop_bypassed,scripts/scan_flush $(CASES_DIR)/scan_flop_bypassed/netlist.v \
+	  $(CHECK_CHAINS) --work $(CASES_DIR)/scan_flop_bypassed/run,^FAIL chain 1 .*shows length)
+	@python3 tests/cases/scan_flops_swapped.py $(CHECK_CHAINS) $(CASES_DIR)/scan_flops_swapped
+	$(call expect_failure,scan_flops_swapped,scripts/scan_flush $(CHECK_NETLIST) \
+	  $(CASES_DIR)/scan_flops_swapped/scan_chains.txt --work $(CASES_DIR)/scan_flops_swapped/run,^FAIL chain 5 .*not at their recorded positions)
+	@python3 tests/cases/reset_rvalid_unreset_rtl.py . $(CASES_DIR)/reset_rvalid_unreset_rtl
+	$(call expect_failure,reset_rvalid_unreset_rtl,scripts/reset_check \
+	  --rtl $(addprefix $(CASES_DIR)/reset_rvalid_unreset_rtl/,$(RTL)) --work $(CASES_DIR)/reset_rvalid_unreset_rtl/run,axil_rvalid is unknown)
+	@python3 tests/cases/reset_rvalid_unreset_netlist.py $(CHECK_NETLIST) $(CASES_DIR)/reset_rvalid_unreset_netlist
+	$(call expect_failure,reset_rvalid_unreset_netlist,scripts/reset_check \
+	  --netlist $(CASES_DIR)/reset_rvalid_unreset_netlist/netlist.v --work $(CASES_DIR)/reset_rvalid_unreset_netlist/run,axil_rvalid is unknown)
+	@python3 tests/cases/slvt_cells_swapped.py $(CHECK_NETLIST) $(CASES_DIR)/slvt_cells_swapped
+	$(call expect_failure,slvt_cells_swapped,scripts/slvt_share $(CASES_DIR)/slvt_cells_swapped/netlist.v,FAIL: SLVT share)
+	$(call expect_failure,slvt_limit,scripts/slvt_share $(CHECK_NETLIST) --limit 0.5,FAIL: SLVT share)
