@@ -247,8 +247,8 @@ module merge_window #(
   // TAG MACROS
   // Macro m holds engines 4m to 4m+3, slot j at bits 11j+10:11j. An allocation writes every
   // word in full, clearing the other engines' slots, and a merge writes one slot through the mask.
-  // The slot is placed by a shift and not by a variable part-select write. Yosys reads that write
-  // as a shift by a negative amount, and Verilator gets the select it writes back for it wrong.
+  // The slot is placed by a shift, not by a variable part-select write, because the mutation
+  // flow rewrites such a write as a select with a negative start that its simulator misreads.
   assign slot_word = 46'({1'b1, issue_tag}) << (11 * issue_engine[1:0]);
   assign slot_mask = 46'(11'h7ff) << (11 * issue_engine[1:0]);
 

@@ -50,3 +50,14 @@ reason = "scan flops are swapped in and stitched after placement"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# MUTANTS
+# A mutant gate on a macro's clock pin turns the clock into a derived signal that races the data in
+# simulation, so the macro wrappers, and the macro models inside them, are simulated as written.
+[[mutants.keep]]
+module = "sram_queue"
+reason = "a macro wrapper: a mutant on the macro clock pin races the data in simulation"
+
+[[mutants.keep]]
+module = "sram_tags"
+reason = "a macro wrapper: a mutant on the macro clock pin races the data in simulation"

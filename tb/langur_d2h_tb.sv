@@ -1963,7 +1963,7 @@ module langur_d2h_tb;
     pass_test();
   endtask
 
-  // Merge cases: own tag slot, response against merge, consecutive merges, entry reuse.
+  // Merge cases: own tag slot, response against merge, consecutive merges, entry reuse, own slot at every entry.
   task automatic test_merge();
     logic [45:0] line;
     int          lead;
@@ -1974,6 +1974,12 @@ module langur_d2h_tb;
     longint      mark;
     int          entry;
     int          tags [4];
+    int          depth;
+    int          reads;
+    int          owner [ENTRIES];
+    logic [45:0] lines [ENTRIES];
+    int          first_tags [ENTRIES];
+    int          second_tags [ENTRIES];
 
     watchdog_limit = 9000;
     bench_start();
@@ -2097,6 +2103,50 @@ module langur_d2h_tb;
     wait_cycles(10);
     if (completions_total != mark + 2) begin
       fail("a reused entry completed engines that did not use it");
+    end
+
+    // a second read from the engine that allocated the line, at every entry and engine
+    // The window is filled in order from empty, so round r gives entry k to engine (k + r) mod 16, and
+    // the first read that issues untracked marks the window full.
+    drain();
+    response_hold = 1'b1;
+    for (int round = 0; round < ENGINES; round++) begin
+      depth = 0;
+      reads = 0;
+      for (int k = 0; k < ENTRIES; k++) begin
+        owner[k]      = (k + round) % ENGINES;
+        lines[k]      = fresh_line();
+        first_tags[k] = push_request(owner[k], lines[k], make_opcode(READ), cycle + 1);
+        reads++;
+        wait_issued(owner[k], first_tags[k]);
+        if (!was_tracked[owner[k]][first_tags[k]]) begin
+          break;
+        end
+        if (used_entry[owner[k]][first_tags[k]] != k) begin
+          fail($sformatf("setup: read %0d of an empty window allocated entry %0d", k, used_entry[owner[k]][first_tags[k]]));
+        end
+        depth++;
+      end
+      if (depth < 16) begin
+        fail($sformatf("setup: the window took only %0d tracked reads", depth));
+      end
+      for (int k = 0; k < depth; k++) begin
+        second_tags[k] = push_request(owner[k], lines[k], make_opcode(READ), cycle + 1);
+      end
+      for (int k = 0; k < depth; k++) begin
+        wait_issued(owner[k], second_tags[k]);
+        if (was_merged[owner[k]][second_tags[k]] || was_tracked[owner[k]][second_tags[k]]) begin
+          fail($sformatf("engine %0d merged or allocated a second read of the line it holds in entry %0d", owner[k], k));
+        end
+      end
+      release_responses();
+      for (int k = 0; k < reads; k++) begin
+        wait_done(owner[k], first_tags[k]);
+      end
+      for (int k = 0; k < depth; k++) begin
+        wait_done(owner[k], second_tags[k]);
+      end
+      wait_cycles(4);
     end
 
     drain();
