@@ -71,7 +71,7 @@ endif
 include scripts/checks.mk
 
 # BENCH AND EARLY SIGN-OFF
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 
 bench:

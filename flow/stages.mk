@@ -81,3 +81,12 @@ CI_DEF = $(PNR_DIR)/detail_place.def
 layout-ci: check-floorplan check-floorplan-cases
 
 SIGNOFF_BUILD += check-floorplan
+
+# OVERRIDE STAGE RESERVE
+# Worst setup slack of every path through the override stage, by endpoint group, against the
+# 110 ps that the late change needs
+loop-report: $(PNR_DIR)/detail_place.odb flow/loop_report.tcl
+	@mkdir -p $(PNR_DIR)/logs
+	@$(PNR_ENV) $(PNR) -exit flow/loop_report.tcl > $(PNR_DIR)/logs/loop_report.log 2>&1 || \
+	  { tail -n 30 $(PNR_DIR)/logs/loop_report.log; exit 1; }
+	@cat $(PNR_DIR)/reports/loop_slack.rpt
