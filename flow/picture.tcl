@@ -26,6 +26,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+set pixels [setting_from_env PICTURE_PIXELS 900]
 set height [expr {[[[ord::get_db_block] getBBox] getDY] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-save_image -resolution [expr {$height / 900.0}] $image
+save_image -resolution [expr {$height / double($pixels)}] $image
 puts "picture: $image"

@@ -90,3 +90,14 @@ loop-report: $(PNR_DIR)/detail_place.odb flow/loop_report.tcl
 	@$(PNR_ENV) $(PNR) -exit flow/loop_report.tcl > $(PNR_DIR)/logs/loop_report.log 2>&1 || \
 	  { tail -n 30 $(PNR_DIR)/logs/loop_report.log; exit 1; }
 	@cat $(PNR_DIR)/reports/loop_slack.rpt
+
+# README PICTURE
+# Drawn large enough for the cells to show, then scaled down with ImageMagick (Debian package
+# imagemagick) to a small palette image
+PICTURE_STAGE ?= detail_place
+
+doc/layout.png: flow/picture.tcl $(PNR_DIR)/$(PICTURE_STAGE).def
+	@PNR_DIR=$(PNR_DIR) PICTURE_DEF=$(PNR_DIR)/$(PICTURE_STAGE).def PICTURE=$(PNR_DIR)/readme_picture.png \
+	  PICTURE_PIXELS=1200 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \
+	  > $(PNR_DIR)/logs/readme_picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/readme_picture.log; exit 1; }
+	convert $(PNR_DIR)/readme_picture.png -resize 620x -colors 64 PNG8:$@
