@@ -484,7 +484,8 @@ The south row starts east of the west columns.
 Placement
 ---------
 
-* The head stages sit in a ring around the grant loop at the centre, with the compare array between the head stages and the window entries.
+* The head stages sit around the grant loop, with the compare array between the head stages and the window entries.
+  The plan put the grant loop at the centre, but the timing-driven placer puts it near the east edge beside the issue stage and the D2H request register, where the loop meets its reserve (run place-19), so it is not fenced.
 * The window entries and the tag macros lie between the grant loop and the east edge, and the D2H request, snoop, response and credit registers sit at the east edge by their pins.
 * Completion registers sit toward their engines.
 * The AXI4-Lite slave and its registers lie along the north edge.
@@ -620,8 +621,9 @@ We build each compare as 46 XNORs reduced by a tree of about 16 NAND and NOR cel
      - about 20,000
 
 The estimate is about 20,000 + 1,400 D cells, which gives 48,000 at D = 20 and 53,600 at D = 24.
-We set ``WINDOW_DEPTH`` after the first synthesis at D = 24.
-From it we take the cells of one entry (p) and of the rest (R) and choose D = (48,000 − R) / p, rounded to the nearest whole number and kept within 16 to 32.
+The first synthesis at D = 24 gave 54,723 logic cells (buffers and ties aside), and the same RTL gave 49,500 at D = 20.
+At D = 19 the committed RTL gives 48,770 and at D = 18 it gives 47,158, so an entry costs about 1,300 to 1,600 cells and D = 19 lies nearest 48,000 (runs, trial synthesis).
+``WINDOW_DEPTH`` is therefore 19.
 Throughput does not depend on D, because a read that finds no free entry issues untracked.
 
 Cycle budget
@@ -729,8 +731,8 @@ Figures set at RTL freeze
    * - Figure
      - Value
    * - Measured cell count
-     - Entered here from the first synthesis at RTL freeze.
+     - 48,770 logic cells at D = 19 from synthesis at the slow corner, 6,854 um2 of standard cells. To be confirmed at RTL freeze.
    * - ``WINDOW_DEPTH``
-     - Entered here at RTL freeze, by the rule in Sizes and margins.
+     - 19, by the rule in Sizes and margins.
    * - Outline
      - Entered here at RTL freeze, from the measured area at 50% utilization and about 1.4:1.
