@@ -66,6 +66,39 @@ model:
 	@exit 1
 endif
 
+# UNIT TESTS
+# Short self-checking benches of single units, built with Verilator; the engine queue at both ends of
+# the window depth's range as well
+UNIT_DIR = build/unit
+VERILATOR_FLAGS = --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
+UNIT_ICG = tb/unit/ICGx1_ASAP7_75t_L.sv
+UNIT_FILES_engine_queue = rtl/clock_gate.sv rtl/reset_sync.sv rtl/sram_queue.sv rtl/engine_queue.sv \
+  macros/fakeregfile_64x64.v $(UNIT_ICG) tb/unit/engine_queue_tb.sv
+UNIT_FILES_sram_tags = rtl/sram_tags.sv macros/fakeregfile_32x46.v tb/unit/sram_tags_tb.sv
+UNIT_FILES_axil_regs = rtl/clock_gate.sv rtl/reset_sync.sv rtl/axil_regs.sv $(UNIT_ICG) tb/unit/axil_regs_tb.sv
+UNIT_FILES_langur_d2h_smoke = $(RTL) macros/fakeregfile_64x64.v macros/fakeregfile_32x46.v $(UNIT_ICG) \
+  tb/smoke/langur_d2h_smoke_tb.sv
+UNIT_RUNS = engine_queue:16 engine_queue:19 engine_queue:32 sram_tags: axil_regs: langur_d2h_smoke:
+
+.PHONY: unit
+unit:
+	@mkdir -p $(UNIT_DIR)
+	@status=0; for run in $(UNIT_RUNS); do \
+	  bench=$${run%%:*}; depth=$${run#*:}; name=$$bench$${depth:+_$$depth}; \
+	  files=$$(make -s --no-print-directory unit-files-$$bench); \
+	  verilator $(VERILATOR_FLAGS) --top-module $${bench}_tb $${depth:+-GD=$$depth} -Mdir $(UNIT_DIR)/$$name \
+	    -o bench $$files > $(UNIT_DIR)/$$name.build.log 2>&1 || { echo "$$name: build failed"; status=1; continue; }; \
+	  if $(UNIT_DIR)/$$name/bench > $(UNIT_DIR)/$$name.log 2>&1; then echo "$$name: passed"; \
+	  else echo "$$name: FAILED, see $(UNIT_DIR)/$$name.log"; status=1; fi; \
+	done; exit $$status
+
+unit-files-%:
+	@echo $(UNIT_FILES_$*)
+
+# LATE CHANGE
+# The snoop-priority change as a patch on a copy of the RTL, and its trial synthesis against the base
+include eco/eco.mk
+
 # OWN CHECKS
 # Scan flush through every chain, the four-state reset simulation and the SLVT share
 include scripts/checks.mk
