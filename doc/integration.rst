@@ -12,14 +12,17 @@ Link layer
 
 The link layer drives the cache port.
 Its flit packer uses a D2H request in the cycle in which it arrives.
-Around a core reset it must follow three rules, because credit returns have no handshake and request ids carry only a one-bit epoch.
+Around a core reset it must follow four rules, because credit returns have no handshake and request ids carry only a one-bit epoch.
 
 #. It restarts its D2H credit state with ``rst_core_n``. The block's request and data pools are 0 when it leaves reset, and every credit given before the reset is forgotten on both sides.
-#. It returns its initial credits, and any later ones, only in cycles in which ``d2h_crd_ready`` is 1. Returns in other cycles are lost.
+#. It returns credits only in cycles in which ``d2h_crd_ready`` is 1, and after ``rst_core_n`` is released it returns none until it has seen ``d2h_crd_ready`` go low and then high again. Returns in other cycles are lost.
+#. It discards every D2H request and every snoop-response data transfer from the cycle in which ``rst_core_n`` is first sampled low until ``d2h_crd_ready`` next rises.
 #. It discards every response to a request issued before the core reset. Two core resets bring the epoch bit back to its old value, so the block's own epoch check does not cover a response that outlives two resets.
 
-The block can still present a D2H request in the two ``clk_core`` cycles after the first edge that samples ``rst_core_n`` low.
-Such a request was issued before the reset and falls under the third rule, and its credit under the first.
+The synchronizer keeps ``d2h_crd_ready`` at 1 for the cycle in which ``rst_core_n`` is first sampled low (cycle k) and the two after it, and the block can still present a D2H request in cycles k+1 and k+2.
+Credits returned in cycles k to k+2 are counted and then cleared by the reset, which is why the second rule waits for the fall and rise of ``d2h_crd_ready`` after the release and not after the fall of ``rst_core_n``.
+A second ``rst_core_n`` pulse that arrives while the first reset is still in progress would otherwise let the link layer mistake the first reset's low for the second's.
+The messages model (``formal/messages.m``) found both cases, and it passes with these rules.
 
 The link layer gives at most 64 credits of each kind and returns at most 3 of each kind per cycle.
 A data credit is reserved for snoop responses in every cycle in which the pool has one, and an unused reservation is out of the pool for two cycles.
