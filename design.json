@@ -57,7 +57,8 @@
       "+test=credits",
       "+test=merge",
       "+test=snoop",
-      "+test=registers"
+      "+test=registers",
+      "+test=counterexamples"
     ],
     "timescale": "1ns/1ps"
   },

@@ -378,6 +378,11 @@ module langur_d2h_tb;
   longint write_with_snoop = 0;                      // engine write granted in a snoop-response handshake cycle
   longint snoops_total     = 0;
 
+  // port history, indexed by cycle modulo 64
+  logic        crd_ready_seen [64];
+  logic        req_valid_seen [64];
+  logic [15:0] cpl_valid_seen [64];
+
   // measurements
   bit     measure_gaps = 1'b0;
   longint engine_last_grant [ENGINES];
@@ -796,6 +801,11 @@ module langur_d2h_tb;
       end
       response.tracked = 1'b0;
     end
+    foreach (host_pending[i]) begin
+      if (host_pending[i].id == id) begin
+        fail($sformatf("d2h_req_id %0h issued while a request with that id is outstanding", id));
+      end
+    end
     host_pending.push_back(response);
 
     // a blocking request closes the entry of its line from the next grant on
@@ -1205,6 +1215,9 @@ module langur_d2h_tb;
         compare_outputs();
       end
       check_reset_quiet();
+      crd_ready_seen[cycle % 64] = d2h_crd_ready;
+      req_valid_seen[cycle % 64] = d2h_req_valid;
+      cpl_valid_seen[cycle % 64] = eng_cpl_valid;
       observe_grants();
       check_queue_bound();
       observe_completions();
@@ -2044,6 +2057,9 @@ module langur_d2h_tb;
       second = push_request(3, line, make_opcode(READ), cycle + 2 + gap);
       wait_issued(3, first);
       wait_issued(3, second);
+      if (grant_cycle[3][second] != grant_cycle[3][first] + gap) begin
+        fail("setup: the two reads were not granted their gap apart");
+      end
       if (!was_merged[3][first] || was_merged[3][second] || was_tracked[3][second]) begin
         fail("of two reads from one engine, only the first may merge");
       end
@@ -2529,6 +2545,321 @@ module langur_d2h_tb;
     pass_test();
   endtask
 
+  function automatic logic [15:0] pending_id(int engine, int tag);
+    foreach (host_pending[i]) begin
+      if (host_pending[i].engine == engine && host_pending[i].tag == tag) begin
+        return host_pending[i].id;
+      end
+    end
+    fail($sformatf("bench: no pending request of engine %0d tag %0d", engine, tag));
+    return '0;
+  endfunction
+
+  // Traces the protocol models found: credits and requests around a core reset, and window races.
+  task automatic test_counterexamples();
+    logic [45:0] line;
+    snoop_t      snoop;
+    longint      fall;
+    longint      second_fall;
+    longint      rise;
+    longint      arrive;
+    longint      at;
+    longint      returned;
+    int          lead;
+    int          second;
+    int          read_tag;
+    int          write_tag;
+    int          late_read;
+    int          writes [2];
+    int          reads [2];
+    int          held [ENGINES][3];
+    logic [15:0] first_id;
+    bit          seen_low;
+
+    watchdog_limit = 12000;
+    bench_start();
+
+    // credits returned in the first three cycles of a core reset
+    // The link layer restarts its credit state as rst_core_n falls, so these returns are lost.
+    credit_return_on_use = 1'b0;
+    initial_req_credits  = 0;
+    initial_data_credits = 0;
+    wait_cycles(4);
+    fall = cycle;
+    for (int i = 0; i < 3; i++) begin
+      script_credits(fall + i, 1, 1);
+    end
+    core_reset_pulse(4, fall, rise);
+    wait_until(rise + 4);
+    for (int i = 0; i < 4; i++) begin
+      if (crd_ready_seen[(fall + i) % 64] !== (i < 3)) begin
+        fail($sformatf("d2h_crd_ready is %b in cycle k+%0d of a core reset", crd_ready_seen[(fall + i) % 64], i));
+      end
+    end
+    expect_register(CREDITS, 0, 32'h0000_7f7f);
+    read_tag  = push_request(4, fresh_line(), make_opcode(READ), cycle + 1);
+    write_tag = push_request(5, fresh_line(), make_opcode(WRITE), cycle + 1);
+    wait_cycles(40);
+    if (grant_cycle[4][read_tag] >= 0 || grant_cycle[5][write_tag] >= 0) begin
+      fail("a request was granted on credits returned in the first cycles of the core reset");
+    end
+    script_credits(cycle + 1, 2, 3);
+    script_credits(cycle + 2, 0, 3);
+    wait_done(4, read_tag);
+    wait_done(5, write_tag);
+    check_counters();
+
+    // a second rst_core_n pulse sampled while the first reset is in progress
+    // Returns between the two resets are lost. The link layer returns credits only after it has seen
+    // d2h_crd_ready low and then high since the latest release of rst_core_n.
+    fall = cycle;
+    script_credits(fall + 5, 1, 1);
+    script_credits(fall + 6, 1, 1);
+    core_reset_pulse(2, fall, rise);
+    wait_until(fall + 4);
+    core_reset_pulse(2, second_fall, rise);
+    seen_low = 1'b0;
+    at       = rise;
+    forever begin
+      wait_until(at + 1);
+      if (crd_ready_seen[at % 64] === 1'b0) begin
+        seen_low = 1'b1;
+      end else if (seen_low) begin
+        break;
+      end
+      at++;
+      if (at > rise + 20) begin
+        fail("d2h_crd_ready did not rise after the second core reset");
+      end
+    end
+    script_credits(cycle, 3, 3);
+    script_credits(cycle + 1, 1, 3);
+    script_credits(cycle + 2, 0, 1);
+    for (int i = 0; i < 10; i++) begin
+      if (crd_ready_seen[(fall + i) % 64] !== ((10'b10_0110_0111 >> i) & 1)) begin
+        fail($sformatf("d2h_crd_ready is %b in cycle k+%0d of two overlapping core resets",
+                       crd_ready_seen[(fall + i) % 64], i));
+      end
+    end
+    if (second_fall != fall + 4 || at != fall + 9) begin
+      fail("setup: the second reset did not fall in the first reset's cycle with rst");
+    end
+    wait_cycles(8);
+    expect_register(CREDITS, 32'h0000_0504, 32'h0000_7f7f);
+    for (int i = 0; i < 2; i++) begin
+      writes[i] = push_request(2, fresh_line(), make_opcode(WRITE), cycle + 1);
+      reads[i]  = push_request(3, fresh_line(), make_opcode(READ), cycle + 1);
+    end
+    for (int i = 0; i < 2; i++) begin
+      wait_done(2, writes[i]);
+      wait_done(3, reads[i]);
+    end
+    check_counters();
+
+    // data credits an engine write needs with no snoop response taken
+    for (int reserve = 1; reserve <= 2; reserve++) begin
+      write_register(DATA_RESERVE, reserve);
+      restart_core(64, reserve + 3);
+      expect_register(CREDITS, 32'(((reserve + 1) << 8) | 64), 32'h0000_7f7f);
+      write_tag = push_request(6, fresh_line(), make_opcode(WRITE), cycle + 1);
+      wait_cycles(60);
+      if (grant_cycle[6][write_tag] >= 0) begin
+        fail($sformatf("a write was granted on %0d data credits with DATA_RESERVE %0d", reserve + 3, reserve));
+      end
+      returned = cycle + 1;
+      script_credits(returned, 0, 1);
+      wait_issued(6, write_tag);
+      if (grant_cycle[6][write_tag] > returned + 10) begin
+        fail($sformatf("a write waited %0d cycles on %0d data credits with DATA_RESERVE %0d",
+                       grant_cycle[6][write_tag] - returned, reserve + 4, reserve));
+      end
+      wait_done(6, write_tag);
+      check_counters();
+    end
+    write_register(DATA_RESERVE, 2);
+    credit_return_on_use = 1'b1;
+
+    // D2H requests presented in the first cycles of a core reset
+    // The link layer discards them and their credits, so it gives the full count again after the reset.
+    restart_core(64, 64);
+    arrive    = cycle + 2;
+    read_tag  = push_request(7, fresh_line(), make_opcode(READ), arrive);
+    late_read = push_request(8, fresh_line(), make_opcode(READ), arrive + 1);
+    wait_until(arrive + 4);
+    core_reset_pulse(4, fall, rise);
+    wait_until(rise + 4);
+    if (grant_cycle[7][read_tag] != fall - 1 || grant_cycle[8][late_read] != fall) begin
+      fail("setup: the reads were not granted in cycles k-1 and k");
+    end
+    for (at = fall + 1; at <= rise + 2; at++) begin
+      if (req_valid_seen[at % 64] !== (at <= fall + 2)) begin
+        fail($sformatf("d2h_req_valid is %b in cycle k+%0d of a core reset", req_valid_seen[at % 64], at - fall));
+      end
+    end
+    wait_until(rise + 3 + 22 + 6);
+    expect_register(CREDITS, 32'd64, 32'h0000_007f);
+    check_counters();
+    read_tag  = push_request(7, fresh_line(), make_opcode(READ), cycle + 1);
+    write_tag = push_request(8, fresh_line(), make_opcode(WRITE), cycle + 1);
+    wait_done(7, read_tag);
+    wait_done(8, write_tag);
+
+    // engine requests and completions in the first cycles of a core reset
+    response_hold = 1'b1;
+    read_tag  = push_request(9, fresh_line(), make_opcode(READ), cycle + 1);
+    late_read = push_request(10, fresh_line(), make_opcode(READ), cycle + 1);
+    wait_issued(9, read_tag);
+    wait_issued(10, late_read);
+    fall = cycle + 6;
+    respond_at(9, read_tag, fall - 2);
+    respond_at(10, late_read, fall - 1);
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int i = 0; i < 3; i++) begin
+        held[e][i] = push_request(e, fresh_line(), make_opcode(READ), fall);
+      end
+    end
+    wait_until(fall);
+    core_reset_pulse(4, fall, rise);
+    response_hold = 1'b0;
+    wait_until(rise + 4);
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int i = 0; i < 3; i++) begin
+        if (accept_cycle[e][held[e][i]] != fall + i) begin
+          fail($sformatf("engine %0d request %0d was not accepted in cycle k+%0d", e, i, i));
+        end
+      end
+    end
+    if (done_cycle[9][read_tag] != fall + 2) begin
+      fail("a response taken in k-2 did not complete in k+2");
+    end
+    if (done_cycle[10][late_read] >= 0) begin
+      fail("a response taken in k-1 completed during the core reset");
+    end
+    for (at = fall + 3; at <= rise + 2; at++) begin
+      if (cpl_valid_seen[at % 64] !== '0) begin
+        fail($sformatf("a completion in cycle k+%0d of a core reset", at - fall));
+      end
+    end
+    wait_cycles(80);
+    drain();
+
+    // a tracked id again after two core resets
+    // The epoch bit is back at its old value, so only the link layer's discard keeps the ids apart.
+    restart_core(64, 64);
+    response_hold = 1'b1;
+    lead = push_request(11, fresh_line(), make_opcode(READ), cycle + 1);
+    wait_issued(11, lead);
+    if (!was_tracked[11][lead] || used_entry[11][lead] != 0) begin
+      fail("setup: the read did not allocate entry 0 of the empty window");
+    end
+    first_id = pending_id(11, lead);
+    restart_core(64, 64);
+    restart_core(64, 64);
+    read_tag = push_request(12, fresh_line(), make_opcode(READ), cycle + 1);
+    wait_issued(12, read_tag);
+    if (pending_id(12, read_tag) !== first_id) begin
+      fail($sformatf("after two core resets entry 0 issued as %0h, before them as %0h", pending_id(12, read_tag),
+                     first_id));
+    end
+    if (host_pending.size() != 1) begin
+      fail("setup: the link layer kept a request from before the core resets");
+    end
+    drain();
+
+    // snoop taken in the cycle of the allocating grant, and a read of the line from another engine
+    // The last round takes the snoop one cycle earlier, and the read then merges.
+    restart_core(64, 64);
+    response_hold = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      int  gap       = (round == 3) ? 2 : round + 1;
+      bit  may_merge = (round == 3);
+      line   = fresh_line();
+      arrive = cycle + 2;
+      lead   = push_request(1, line, make_opcode(READ), arrive);
+      second = push_request(0, line, make_opcode(READ), arrive + gap);
+      snoop.at   = arrive + 3 - longint'(may_merge);
+      snoop.line = line;
+      snoop_script.push_back(snoop);
+      wait_issued(1, lead);
+      wait_issued(0, second);
+      if (grant_cycle[1][lead] != arrive + 3 || grant_cycle[0][second] != arrive + 3 + gap || !was_tracked[1][lead]) begin
+        fail("setup: the reads were not granted as planned");
+      end
+      if (was_merged[0][second] != may_merge) begin
+        fail($sformatf("snoop %0d cycles before a read's allocation, read of the line %0d cycles after: merge %0b",
+                       longint'(may_merge), gap, was_merged[0][second]));
+      end
+      if (!may_merge && was_tracked[0][second]) begin
+        fail("a read of a snooped line allocated a second entry");
+      end
+      if (!may_merge) begin
+        respond_at(0, second, cycle + 2);
+      end
+      respond_at(1, lead, cycle + 4);
+      wait_done(1, lead);
+      wait_done(0, second);
+    end
+
+    // second read of one engine two and three cycles after its allocating read
+    for (int gap = 2; gap <= 3; gap++) begin
+      line   = fresh_line();
+      arrive = cycle + 2;
+      lead   = push_request(0, line, make_opcode(READ), arrive);
+      second = push_request(0, line, make_opcode(READ), arrive + gap);
+      wait_issued(0, lead);
+      wait_issued(0, second);
+      if (grant_cycle[0][lead] != arrive + 3 || grant_cycle[0][second] != arrive + 3 + gap || !was_tracked[0][lead]) begin
+        fail("setup: the reads were not granted as planned");
+      end
+      if (was_merged[0][second] || was_tracked[0][second]) begin
+        fail($sformatf("a read granted %0d cycles after its engine's allocating read must issue untracked", gap));
+      end
+      respond_at(0, second, cycle + 2);
+      respond_at(0, lead, cycle + 5);
+      wait_done(0, lead);
+      wait_done(0, second);
+    end
+
+    // write of the line one to four cycles after its allocating read, and a read of another engine right behind
+    // The last round puts a read in place of the write, and the other engine's read then merges.
+    for (int round = 0; round < 5; round++) begin
+      int delay   = (round == 4) ? 0 : round;
+      bit as_read = (round == 4);
+      line      = fresh_line();
+      arrive    = cycle + 2;
+      lead      = push_request(0, line, make_opcode(READ), arrive);
+      write_tag = push_request(0, line, make_opcode(as_read ? READ : WRITE), arrive + 1 + delay);
+      late_read = push_request(1, line, make_opcode(READ), arrive + 2 + delay);
+      wait_issued(0, lead);
+      wait_issued(0, write_tag);
+      wait_issued(1, late_read);
+      if (grant_cycle[0][lead] != arrive + 3 || grant_cycle[0][write_tag] != arrive + 4 + delay
+          || grant_cycle[1][late_read] != arrive + 5 + delay || !was_tracked[0][lead]) begin
+        fail("setup: the requests were not granted as planned");
+      end
+      if (as_read) begin
+        if (was_merged[0][write_tag] || was_tracked[0][write_tag]) begin
+          fail("a read granted right after its engine's allocating read must issue untracked");
+        end
+        if (!was_merged[1][late_read]) begin
+          fail("a read two cycles after an allocating read of its line did not merge");
+        end
+      end else if (was_merged[1][late_read] || was_tracked[1][late_read]) begin
+        fail($sformatf("a read granted right after a write %0d cycles after the allocating read did not issue untracked",
+                       delay + 1));
+      end
+      release_responses();
+      wait_done(0, lead);
+      wait_done(0, write_tag);
+      wait_done(1, late_read);
+      response_hold = 1'b1;
+    end
+
+    drain();
+    check_counters();
+    pass_test();
+  endtask
+
   // START
   initial begin
     int seed = 1;
@@ -2591,6 +2922,7 @@ module langur_d2h_tb;
       "merge":       test_merge();
       "snoop":       test_snoop();
       "registers":   test_registers();
+      "counterexamples": test_counterexamples();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
   end
