@@ -1,14 +1,17 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-proc library_files {} {
+proc library_files {{kit_corner ""}} {
   global platform_dir flavours corner macro_masters
+  if {$kit_corner eq ""} {
+    set kit_corner $corner
+  }
   set lefs {}
   set libs {}
   foreach flavour $flavours {
     set tag [string map {VT ""} $flavour]
     lappend lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      lappend libs [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] 0]
+      lappend libs [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${kit_corner}_nldm_*.lib*]] 0]
     }
   }
   foreach macro $macro_masters {
@@ -47,6 +50,22 @@ proc open_stage {stage} {
   lassign [library_files] lefs libs
   read_db $pnr_dir/$stage.odb
   read_timing_setup $libs
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# From the clock tree on, every stage is timed at the slow corner for setup and at both corners
+# for hold. The macros have one typical view, read into each corner, and the SDC derates them.
+proc open_stage_corners {stage} {
+  global pnr_dir signal_layers clock_layers timing_corners
+  read_db $pnr_dir/$stage.odb
+  define_corners {*}[dict keys $timing_corners]
+  dict for {name kit_corner} $timing_corners {
+    lassign [library_files $kit_corner] lefs libs
+    foreach lib $libs {
+      read_liberty -corner $name $lib
+    }
+  }
+  read_timing_setup {}
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
@@ -188,4 +207,85 @@ proc arbiter_instances {} {
     }
   }
   return [dict keys $cone]
+}
+
+# A summary line per stage: setup at the slow corner, hold at both, area and run time.
+set stage_start [clock seconds]
+
+proc report_corners {stage} {
+  global pnr_dir timing_corners stage_start
+  set fields [list setup_wns [worst_slack -max -corner slow] setup_tns [total_negative_slack -max -corner slow]]
+  foreach corner [dict keys $timing_corners] {
+    lappend fields hold_wns_$corner [worst_slack -min -corner $corner]
+  }
+  lappend fields hold_tns_fast [total_negative_slack -min -corner fast]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match FILLER* [$master getName]]} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+  }
+  lappend fields cell_area_um2 $area runtime_s [expr {[clock seconds] - $stage_start}]
+  set line "summary $stage:"
+  foreach {name value} $fields {
+    append line [format " %s %.1f" $name $value]
+  }
+  file mkdir $pnr_dir/reports
+  set channel [open $pnr_dir/reports/$stage.rpt a]
+  puts $channel $line
+  close $channel
+  puts $line
+}
+
+# Timing repair may take out the buffer behind an input port and leave the port driving logic.
+# Each such input gets a buffer of its own again; clock ports and scan enable are left alone.
+proc buffer_bare_inputs {} {
+  global port_buffer scan_enable
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set skipped [list $scan_enable]
+  foreach clock [all_clocks] {
+    lappend skipped {*}[lmap port [get_property $clock sources] {get_full_name $port}]
+  }
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in $skipped} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name input_buffer_$count \
+      -net_name input_buffer_$count -location $location
+    incr count
+  }
+  puts "port buffers: $count inputs buffered again"
+}
+
+# Clock pins of the registers that the override stage's paths end at: those that the grant
+# updates, and all that the grant register reaches.
+proc loop_clock_pins {} {
+  global loop_endpoints loop_starts
+  set pins {}
+  foreach pattern $loop_endpoints {
+    lappend pins {*}[get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "lib_pin_name == CLK"]
+  }
+  set starts [get_pins -quiet -of_objects [get_cells -quiet $loop_starts] -filter "lib_pin_name == CLK"]
+  foreach path [find_timing_paths -from $starts -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    lappend pins {*}[get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"]
+  }
+  if {[llength $pins] == 0} {
+    error "no register of the override stage found"
+  }
+  set pins [lsort -unique $pins]
+  puts "override stage: [llength $pins] registers held to the reserve"
+  return $pins
 }

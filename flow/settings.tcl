@@ -77,3 +77,48 @@ set scan_chain_file $pnr_dir/scan_chains.txt
 set port_buffer BUFx2_ASAP7_75t_L
 set setup_margin 0
 set max_utilization 70
+
+# CLOCK TREE
+set timing_corners {slow SS fast FF}   ;# setup at slow, hold at both
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 20                  ;# ps, the tree's own and its reserve for routing
+set clock_max_slew 50                  ;# ps at SS, so that the clock pins stay under 60 ps at typical
+set macro_clock_pins {rclk wclk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_clocks {clk_axil clk_core} ;# the first is delayed to the mean arrival of the second
+set scan_enable scan_en
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_margin 10
+
+# OVERRIDE STAGE RESERVE
+# Repair after the tree times the override stage's paths with the reserve for the late change
+# added to the SDC's 33 ps of setup uncertainty.
+set loop_uncertainty 143               ;# ps, with the 110 ps reserve
+set loop_endpoints {
+  u_arbiter.req_pool* u_arbiter.data_pool* u_arbiter.g_row* u_arbiter.weight_count* u_arbiter.wait_count*
+  u_arbiter.grant_q* u_arbiter.grant_merge_q* u_arbiter.grant_class_q*
+  g_engine*.u_queue.slot_valid* g_engine*.u_queue.rp* g_engine*.u_queue.pending* g_engine*.u_queue.req_ready*
+}
+set loop_starts {u_arbiter.grant_q* u_arbiter.grant_merge_q* u_arbiter.grant_class_q*}
+
+# ROUTING
+set route_adjustment 0.25              ;# share of each signal layer's capacity held back in global routing
+set route_layers {M2 M7}               ;# detailed routing, with M1 for pin access only
+set route_setup_floor -20              ;# ps at SS: detailed routing starts only from a nearly met design
+set route_hold_floor -5                ;# ps at both corners
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# FINISH
+# Plain fillers of each flavour, since decap cells placed after routing can break spacing to wires.
+set fill_cells [concat {*}[lmap flavour $flavours {
+  set tag [string map {VT ""} $flavour]
+  list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}]]
+set stream_tech $platform_dir/KLayout/asap7.lyt
+set stream_libraries [lmap flavour $flavours {
+  format %s/gds/asap7sc7p5t_28_%s_220121a.gds $platform_dir [string map {VT ""} $flavour]
+}]
+set stream_empty {fake.*}              ;# the register-file macros have no layout and stay black boxes

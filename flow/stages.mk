@@ -101,3 +101,68 @@ doc/layout.png: flow/picture.tcl $(PNR_DIR)/$(PICTURE_STAGE).def
 	  PICTURE_PIXELS=1200 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \
 	  > $(PNR_DIR)/logs/readme_picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/readme_picture.log; exit 1; }
 	convert $(PNR_DIR)/readme_picture.png -resize 620x -colors 64 PNG8:$@
+
+# CLOCK TREE TO FINISH
+# The routing stage also saves its global routes as global_route.odb, and stops there when
+# timing is short; the finishing stage writes the final database, DEF and netlist.
+PNR_INPUT_cts := $(PNR_DIR)/detail_place.odb
+PNR_INPUT_route := $(PNR_DIR)/cts.odb
+$(foreach stage,cts route,$(eval $(call pnr_rules,$(stage))))
+
+build/stamps/pnr_finish: flow/finish.tcl $(PNR_COMMON) $(PNR_DIR)/route.odb FORCE
+	$(call stamp,$(PNR_ENV) $(PNR) -exit flow/finish.tcl)
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_stream.txt &: build/stamps/pnr_finish
+	$(call pnr_stage,finish)
+
+# GDS
+# The cells' layouts are merged into the final DEF; the register-file macros stay empty.
+KLAYOUT ?= klayout
+
+$(PNR_DIR)/final.gds: flow/gds.py $(PNR_DIR)/final.def $(PNR_DIR)/final_stream.txt
+	@$(KLAYOUT) -zz -rd def_file=$(PNR_DIR)/final.def -rd inputs=$(PNR_DIR)/final_stream.txt \
+	  -rd out=$@ -r flow/gds.py > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(PNR_DIR)/logs/gds.log
+
+# CLOCK REPORT
+# Insertion delay and skew by clock and corner, port registers against the mean arrival and the
+# clock pins' slew at the typical corner, on the extracted final layout unless CLOCK_STAGE names
+# another stage.
+CLOCK_STAGE ?= final
+
+check-clocks: $(PNR_DIR)/$(CLOCK_STAGE).def scripts/clock_report.tcl
+	@mkdir -p $(PNR_DIR)/logs
+	@rm -f $(PNR_DIR)/reports/clocks_$(CLOCK_STAGE).rpt
+	@PNR_DIR=$(PNR_DIR) SDC=$(PNR_SDC) CLOCK_DEF=$(PNR_DIR)/$(CLOCK_STAGE).def \
+	  CLOCK_REPORT=$(PNR_DIR)/reports/clocks_$(CLOCK_STAGE).rpt $(OPENROAD) -no_init -exit scripts/clock_report.tcl \
+	  > $(PNR_DIR)/logs/clocks_$(CLOCK_STAGE).log 2>&1; status=$$?; \
+	  cat $(PNR_DIR)/reports/clocks_$(CLOCK_STAGE).rpt 2>/dev/null || tail -n 20 $(PNR_DIR)/logs/clocks_$(CLOCK_STAGE).log; \
+	  exit $$status
+
+# Every case in tests/cases/clocks_*.tcl spoils the clock tree of the CLOCK_STAGE layout, and the
+# clock report must then fail.
+check-clocks-cases: $(PNR_DIR)/$(CLOCK_STAGE).def scripts/clock_report.tcl
+	@mkdir -p $(PNR_DIR)/logs
+	@for case in tests/cases/clocks_*.tcl; do \
+	  name=$$(basename $$case .tcl); log=$(PNR_DIR)/logs/case_$$name.log; \
+	  if PNR_DIR=$(PNR_DIR) SDC=$(PNR_SDC) CLOCK_DEF=$(PNR_DIR)/$(CLOCK_STAGE).def CLOCK_CASE=$$case \
+	    CLOCK_REPORT=$(PNR_DIR)/reports/case_$$name.rpt $(OPENROAD) -no_init -exit scripts/clock_report.tcl > $$log 2>&1; then \
+	    echo "$$case: the clock report passed a spoiled tree"; exit 1; \
+	  fi; \
+	  grep -q "^clock report: [1-9]" $$log || { echo "$$case: no failure reported, see $$log"; exit 1; }; \
+	  echo "$$case: $$(grep -m1 FAIL $$log)"; \
+	done
+
+# FINAL PICTURE
+$(PNR_DIR)/final.png: flow/picture.tcl $(PNR_DIR)/final.def
+	@PNR_DIR=$(PNR_DIR) PICTURE_DEF=$(PNR_DIR)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init \
+	  -exit flow/picture.tcl > $(PNR_DIR)/logs/final_picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/final_picture.log; exit 1; }
+
+.PHONY: cts route finish gds check-clocks check-clocks-cases final-picture
+cts: $(PNR_DIR)/cts.odb
+route: $(PNR_DIR)/route.odb
+finish: $(PNR_DIR)/final.odb
+gds: $(PNR_DIR)/final.gds
+final-picture: $(PNR_DIR)/final.png
+
+SIGNOFF_BUILD += $(PNR_DIR)/final.gds check-clocks
