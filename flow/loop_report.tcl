@@ -3,9 +3,14 @@ source [file join [file dirname [info script]] common.tcl]
 set stage [setting_from_env LOOP_STAGE detail_place]
 set parasitics [setting_from_env LOOP_PARASITICS global_route]
 set reserve 110
+
+# From the clock tree on, the constraints propagate the built clocks
+set ::clock_tree_built [expr {$stage in {cts global_route route final}}]
 open_stage $stage
 
-if {$parasitics eq "global_route"} {
+if {$parasitics eq "extracted"} {
+  read_spef $pnr_dir/$stage.spef
+} elseif {$parasitics eq "global_route"} {
   global_route -allow_congestion
   estimate_parasitics -global_routing
 } else {
@@ -36,7 +41,7 @@ proc register_pins {patterns pin} {
   return $pins
 }
 
-set report $pnr_dir/reports/loop_slack.rpt
+set report [setting_from_env LOOP_REPORT $pnr_dir/reports/loop_slack.rpt]
 set channel [open $report w]
 puts $channel "override stage slack at $stage, $parasitics parasitics, reserve $reserve ps"
 set failures 0

@@ -91,6 +91,14 @@ loop-report: $(PNR_DIR)/detail_place.odb flow/loop_report.tcl
 	  { tail -n 30 $(PNR_DIR)/logs/loop_report.log; exit 1; }
 	@cat $(PNR_DIR)/reports/loop_slack.rpt
 
+# The same on the routed design with its extracted parasitics
+loop-report-routed: $(PNR_DIR)/route.odb flow/loop_report.tcl
+	@mkdir -p $(PNR_DIR)/logs
+	@$(PNR_ENV) LOOP_STAGE=route LOOP_PARASITICS=extracted LOOP_REPORT=$(PNR_DIR)/reports/loop_slack_route.rpt \
+	  $(PNR) -exit flow/loop_report.tcl > $(PNR_DIR)/logs/loop_report_route.log 2>&1 || \
+	  { tail -n 30 $(PNR_DIR)/logs/loop_report_route.log; exit 1; }
+	@cat $(PNR_DIR)/reports/loop_slack_route.rpt
+
 # README PICTURE
 # Drawn large enough for the cells to show, then scaled down with ImageMagick (Debian package
 # imagemagick) to a small palette image
