@@ -58,3 +58,13 @@ named in the last column gives the cause and the fix.
      - not routed
      - 12,388
      - ``placement.rst``
+   * - route-19
+     - 0a90011
+     - routed, filled and streamed, 19 entries
+     - +138.3 (extracted, propagated clocks); sign-off +150.5
+     - 0
+     - +4.5 at FF; sign-off +5.8
+     - none
+     - 0 router violations
+     - 8,951 cells, 12,388 design
+     - ``route.rst``
