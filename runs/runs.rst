@@ -66,5 +66,5 @@ named in the last column gives the cause and the fix.
      - +4.5 at FF; sign-off +5.8
      - none
      - 0 router violations
-     - 8,951 cells, 12,388 design
+     - 13,105 (8,951 of cells)
      - ``route.rst``
