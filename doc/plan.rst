@@ -724,6 +724,9 @@ A trial of it is synthesized against the base RTL before netlist freeze and must
 Figures set at RTL freeze
 =========================
 
+The RTL is frozen at commit 51af1fd.
+From then on an RTL change needs a reason from a report, a review or a failing test.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -731,8 +734,14 @@ Figures set at RTL freeze
    * - Figure
      - Value
    * - Measured cell count
-     - 48,770 logic cells at D = 19 from synthesis at the slow corner, 6,854 um2 of standard cells. To be confirmed at RTL freeze.
+     - 48,770 logic cells (48,903 standard cells with buffers and ties) at D = 19, from synthesis at the slow corner
+   * - Standard cell area
+     - 6,854 um2 after synthesis, 7,432 um2 with every flop counted at its scan size
+   * - Macro area
+     - 4,154 um2 (16 at 8.36 x 28.0 um and 4 at 6.08 x 16.8 um)
    * - ``WINDOW_DEPTH``
-     - 19, by the rule in Sizes and margins.
-   * - Outline
-     - Entered here at RTL freeze, from the measured area at 50% utilization and about 1.4:1.
+     - 19, by the rule in Sizes and margins
+   * - Core
+     - 180.09 x 128.52 um (23,145 um2, aspect 1.401), 50.1% utilization at the start
+   * - Die
+     - 184.41 x 132.84 um (24,497 um2), with a 2.16 um margin around the core

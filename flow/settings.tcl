@@ -26,7 +26,9 @@ set dont_use {
 # FLOORPLAN
 set core_utilization 50                ;# cells with scan flops plus macros, over the core
 set core_aspect 1.4                    ;# width over height
-set core_outline [setting_from_env CORE_OUTLINE {}]   ;# {width height} in um, fixed at RTL freeze
+# Fixed at RTL freeze from the measured area of the frozen RTL at 50% and 1.4:1 (7,432 um2 of cells
+# counted with scan flops and 4,154 um2 of macros)
+set core_outline [setting_from_env CORE_OUTLINE {180.09 128.52}]   ;# {width height} in um
 set core_margin 2.16
 set site asap7sc7p5t
 set macro_halo 2.0
