@@ -104,7 +104,7 @@ include eco/eco.mk
 include scripts/checks.mk
 
 # BENCH AND EARLY SIGN-OFF
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 
 bench:
