@@ -748,6 +748,7 @@ A reset pin is first sampled low at the edge that ends cycle k of its domain's c
      - First cycle out of reset. Every ready that would be 1 is 1, and a transfer is accepted
 
 The domain is in reset for as many cycles as edges sampled the pin low.
+A pin sampled low by a single edge (m = k+1) gives a reset that behaves like a longer one, with k+3 as its only cycle in reset.
 
 Core reset alone
 ----------------
@@ -757,6 +758,7 @@ Core reset alone
 * The credit pools are 0 at m+3. Returns are ignored from k+3 to m+2, while ``d2h_crd_ready`` is 0.
 * The epoch flips at the end of m+2. A response that carries the old epoch is dropped and counted.
 * STATUS, DROP_COUNT, MERGE_COUNT, GRANT_COUNT and the pools in CREDITS read as 0 after the reset, and the AXI4-Lite registers keep their values.
+  A read at a ``clk_axil`` edge up to the end of k+3 returns the value from before the reset, and a later one the cleared value.
 * A D2H request can still be presented in k+1 and k+2, with the old epoch. Grants made in k+1 and k+2 show neither as D2H requests nor on the trace port.
 
 The link layer rules that go with a core reset are in the Langur-D2H integration notes, section Link layer.
@@ -767,5 +769,6 @@ AXI reset alone
 * Every AXI4-Lite register returns to its default at the end of the first ``clk_axil`` cycle in reset, and the core uses the defaults from the core cycle that starts at that edge.
 * A transaction not completed by k+2 gets no response, and ``axil_bvalid`` and ``axil_rvalid`` are 0 in reset.
 * A write performed at the end of k+2 changes its register for one ``clk_axil`` cycle before the default is loaded, and gets no response.
+  A write whose last handshake is in k+2 would be performed at the end of k+3, the edge that loads the defaults, and has no effect (a STATUS clear included).
 * Core traffic goes on, with the default weights, reserve and starvation limit.
 * The core-domain registers keep their values.

@@ -102,7 +102,8 @@ If the pin is first sampled low at the edge that ends cycle k, and first sampled
 The logic is therefore in reset for m − k cycles, one for every edge that sampled the pin low.
 
 Valid and ready output flops are the one departure from a plain synchronous reset.
-Their next value is ``!rst_early & condition``, so every valid and ready output is 0 in every cycle in which ``rst`` is 1, and a ready can be 1 in the first cycle after.
+A valid flop's next value is ``!rst_early & !rst & condition`` and a ready flop's is ``!rst_early & (rst | condition)``, so every valid and ready output is 0 in every cycle in which ``rst`` is 1, no valid output shows state from before the reset, and a ready can be 1 in the first cycle after.
+The ``!rst`` terms matter only for a reset that a single edge samples, whose one cycle in reset would otherwise pass pre-reset state to the outputs.
 The AXI4-Lite ready outputs are combinational from flops and include ``!rst`` directly.
 No port accepts or presents a transfer while the logic behind it is in reset.
 
@@ -204,7 +205,7 @@ Engine queue
 Each engine has an input register ``in``, its queue macro (a FIFO of 64 words), a read stage ``rd`` (the read data register of the macro), a compare stage ``cmp``, and two head slots.
 
 * ``pending`` (7 bits) counts requests accepted and not yet granted.
-  ``eng_req_ready`` is a flop whose next value is ``!rst_early & (pending + accept - grant < 64)``.
+  ``eng_req_ready`` is a flop whose next value is ``!rst_early & (rst | pending + accept - grant < 64)``.
   An accepted word is loaded into ``in`` at the end of the handshake cycle.
 * A word in ``in`` always leaves at the end of its cycle, so ``in`` never stalls.
   It bypasses into ``cmp`` when the macro holds no unread word, ``rd`` is empty and ``cmp`` can load.

@@ -246,6 +246,7 @@ module langur_d2h_model #(
   // CORE CYCLE
   always @(posedge clk_core) begin : core_cycle
     logic         rst_early;
+    logic         running;
     logic         epoch_now;
     logic [3:0]   weight_field [16];
     logic [D-1:0] freeing;
@@ -317,6 +318,7 @@ module langur_d2h_model #(
     logic         cpl_hit;
 
     rst_early = !core_sync2;
+    running   = !rst_early && !core_rst;
     epoch_now = epoch ^ epoch_offset_now;
     for (int e = 0; e < 16; e++) begin
       weight_field[e] = (e < 8) ? weight_lo[4*e +: 4] : weight_hi[4*(e-8) +: 4];
@@ -433,7 +435,7 @@ module langur_d2h_model #(
       rd_take      = rd_valid[e] && cmp_loadable;
 
       pending[e]     <= pending_next;
-      req_ready_q[e] <= !rst_early && (pending_next < 7'd64);
+      req_ready_q[e] <= !rst_early && (core_rst || (pending_next < 7'd64));
 
       in_valid[e] <= accept;
       if (accept) begin
@@ -523,7 +525,7 @@ module langur_d2h_model #(
     req_pool  <= req_pool + 7'(crd_req_rtn_q) - 7'(grant_any && !merge_ok[gw]);
     data_pool <= data_pool + 7'(crd_data_rtn_q) + 7'(snp_ready_q && !snp_valid_q) - 7'(snp_take)
                  - 7'(grant_any && (cand_class[gw] == 2'b10));
-    d2h_snp_data_ready_q <= !rst_early && snp_take;
+    d2h_snp_data_ready_q <= running && snp_take;
     snp_ready_q          <= d2h_snp_data_ready_q;
     snp_valid_q          <= d2h_snp_data_valid;
     d2h_crd_ready_q      <= !rst_early;
@@ -625,7 +627,7 @@ module langur_d2h_model #(
     for (int e = 0; e < 16; e++) begin
       tag_slot = tag_rdata[e / 4][11*(e % 4) +: 11];
       cpl_hit  = rsp_q3_valid && (rsp_q3_tracked ? tag_slot[10] : (rsp_q3_id[13:10] == 4'(e)));
-      cpl_valid_q[e] <= !rst_early && cpl_hit;
+      cpl_valid_q[e] <= running && cpl_hit;
       if (cpl_hit) begin
         cpl_tag_q[e]    <= rsp_q3_tracked ? tag_slot[9:0] : rsp_q3_id[9:0];
         cpl_status_q[e] <= rsp_q3_status;
@@ -633,7 +635,7 @@ module langur_d2h_model #(
     end
 
     // D2H REQUEST REGISTER
-    d2h_req_valid_q <= !rst_early && issue_request;
+    d2h_req_valid_q <= running && issue_request;
     if (issue_request) begin
       d2h_req_addr_q       <= held_word[63:18];
       d2h_req_opcode_q     <= held_word[17:10];
@@ -642,7 +644,7 @@ module langur_d2h_model #(
     end
 
     // TRACE REGISTER
-    trace_valid_q <= !rst_early && grant_q_any;
+    trace_valid_q <= running && grant_q_any;
     if (grant_q_any) begin
       trace_engine_q <= w;
       trace_merge_q  <= grant_q_merge;
@@ -662,7 +664,9 @@ module langur_d2h_model #(
     end
 
     // CORE RESET
-    // Port valid and ready flops are left out: they already follow rst_early.
+    // Port valid and ready flops are left out, since their next values above already include the reset.
+    // A reset sampled by a single edge has one cycle with rst, which still sees the state from before the
+    // reset, so valids are cleared by rst too and eng_req_ready is set for the empty queue.
     if (core_rst) begin
       for (int e = 0; e < 16; e++) begin
         pending[e]      <= '0;
@@ -749,8 +753,10 @@ module langur_d2h_model #(
     logic        read_error;
     logic [31:0] read_value;
     logic [31:0] byte_mask;
+    logic        running;
 
     rst_early = !axil_sync2;
+    running   = !rst_early && !axil_rst;
     aw_take   = axil_awvalid && axil_awready;
     w_take    = axil_wvalid && axil_wready;
     ar_take   = axil_arvalid && axil_arready;
@@ -779,7 +785,7 @@ module langur_d2h_model #(
     end
     aw_full  <= aw_take || (aw_full && !write_now);
     w_full   <= w_take || (w_full && !write_now);
-    bvalid_q <= !rst_early && (write_now || (bvalid_q && !axil_bready));
+    bvalid_q <= running && (write_now || (bvalid_q && !axil_bready));
     if (write_now) begin
       bresp_q <= write_error ? 2'b11 : 2'b00;
     end
@@ -798,7 +804,7 @@ module langur_d2h_model #(
       12'h020: read_value = {15'd0, epoch, 1'b0, data_pool, 1'b0, req_pool};
       default: read_value = '0;
     endcase
-    rvalid_q <= !rst_early && (ar_take || (rvalid_q && !axil_rready));
+    rvalid_q <= running && (ar_take || (rvalid_q && !axil_rready));
     if (ar_take) begin
       rdata_q         <= read_value;
       rdata_has_epoch <= (axil_araddr == 12'h020);

@@ -394,6 +394,8 @@ module langur_d2h_tb;
   bit          axil_busy     = 1'b0;
   bit          axil_done     = 1'b0;
   bit          axil_aborted  = 1'b0;
+  bit          axil_run_on   = 1'b0;            // keep a transfer going until the AXI domain is in reset
+  longint      axil_begin    = -1;              // cycle in which the latest transfer started
   bit          axil_op_write = 1'b0;
   logic [11:0] axil_op_address = '0;
   logic [31:0] axil_op_data    = '0;
@@ -1116,7 +1118,7 @@ module langur_d2h_tb;
   // AXI4-LITE MASTER
   function automatic void drive_axil();
     rst_axil_n = axil_pin_request;
-    if (!rst_axil_n) begin
+    if (axil_run_on ? axil_rst_now : !rst_axil_n) begin
       if (axil_busy) begin
         axil_busy    = 1'b0;
         axil_aborted = 1'b1;
@@ -1132,6 +1134,7 @@ module langur_d2h_tb;
     if (!axil_busy && axil_start) begin
       axil_start   = 1'b0;
       axil_busy    = 1'b1;
+      axil_begin   = cycle;
       axil_aw_done = 1'b0;
       axil_w_done  = 1'b0;
       axil_ar_done = 1'b0;
@@ -1165,7 +1168,7 @@ module langur_d2h_tb;
   endfunction
 
   function automatic void accept_axil();
-    bit settled = (axil_pin_history[3:0] == 4'hf) && rst_axil_n;
+    bit settled = axil_run_on || ((axil_pin_history[3:0] == 4'hf) && rst_axil_n);
     if (axil_awvalid && axil_awready === 1'b1) begin
       axil_aw_done         = 1'b1;
       axil_handshake_cycle = cycle;
@@ -1659,7 +1662,7 @@ module langur_d2h_tb;
     pass_test();
   endtask
 
-  // Core reset alone in mid-traffic, twice within one response latency, and with full heads.
+  // Core reset alone in mid-traffic, twice within one response latency, with full heads, and sampled by one edge.
   task automatic test_core_reset();
     longint fall;
     longint rise;
@@ -1782,10 +1785,77 @@ module langur_d2h_tb;
       wait_done(3, tag);
     end
 
+    // core resets sampled low by a single edge, in mid-traffic
+    // Each has rst in k+3 alone. Grants, responses and snoop-response credits are in flight. The queues are short
+    // at every other reset and full at the rest, the last with writes that cannot be granted at every head.
+    pool_size       = 24;
+    read_percent    = 60;
+    write_percent   = 20;
+    response_min    = 2;
+    response_max    = 12;
+    snoop_rate      = 10;
+    snoop_data_rate = 30;
+    for (int point = 0; point < 8; point++) begin
+      int gaps [8] = '{37, 75, 29, 90, 44, 81, 58, 150};
+      bit light    = (point % 2 == 0);
+      bit full     = 1'b0;
+      if (point == 7) begin
+        write_register(DATA_RESERVE, 63);
+        read_percent  = 0;
+        write_percent = 100;
+      end
+      traffic_all(light ? 6 : 100);
+      wait_cycles(gaps[point]);
+      traffic_all(100);
+      wait_cycles(2);
+      for (int e = 0; e < ENGINES; e++) begin
+        if (accepted_count[e] - granted_count[e] >= 62) begin
+          full = 1'b1;
+        end
+      end
+      if (full == light) begin
+        fail($sformatf("setup: engine queues %s full at one-edge core reset %0d", full ? "were" : "were not", point));
+      end
+      core_reset_pulse(1, fall, rise);
+
+      // the fifth reset is followed by another, sampled in the first cycle after it
+      if (point == 4) begin
+        wait_until(fall + 4);
+        mark = fall;
+        core_reset_pulse(1, fall, rise);
+        if (fall != mark + 4) begin
+          fail("setup: the second one-edge core reset was not sampled in the first cycle after the first");
+        end
+        check_one_edge_release(mark, point);
+      end
+      wait_until(fall + 5);
+      check_one_edge_release(fall, point);
+      if (point == 7) begin
+        write_register(DATA_RESERVE, 2);
+        read_percent  = 60;
+        write_percent = 20;
+      end
+    end
+    wait_cycles(100);
+
     drain();
     check_counters();
     pass_test();
   endtask
+
+  // A core reset sampled low by one edge ends in k+3, and every engine that presents a request is taken in k+4.
+  function automatic void check_one_edge_release(longint fall, int point);
+    if (core_ready_cycle != fall + 4) begin
+      fail($sformatf("bench: one-edge core reset %0d ended at %0d, expected %0d", point, core_ready_cycle, fall + 4));
+    end
+    if (ready_at_release !== 16'hffff) begin
+      fail($sformatf("eng_req_ready is %0h in the first cycle after one-edge core reset %0d", ready_at_release, point));
+    end
+    if (accepts_at_release != ENGINES) begin
+      fail($sformatf("%0d engine requests were accepted in the first cycle after one-edge core reset %0d",
+                     accepts_at_release, point));
+    end
+  endfunction
 
   // AXI reset alone in mid-traffic, with an access in the first AXI cycle after each.
   task automatic test_axil_reset();
@@ -1793,6 +1863,7 @@ module langur_d2h_tb;
     logic [1:0]  response;
     bit          aborted;
     longint      mark;
+    longint      fall;
 
     watchdog_limit = 6000;
     bench_start();
@@ -1872,6 +1943,62 @@ module langur_d2h_tb;
       fail($sformatf("STARVE_LIMIT reads %0h after the AXI reset", data));
     end
     reset_shadow();
+    for (int r = 0; r <= 8; r++) begin
+      read_register(12'(4 * r), data);
+    end
+
+    // AXI resets sampled low by a single edge
+    // The master keeps its transfer going in k+1 and k+2, where handshakes count as before the reset, and drops it
+    // in k+3. The write of the first round is performed at the end of k+2, those of the next two rounds would be
+    // performed in k+3. Round 3 holds a write response and round 5 read data, and round 4 has its read address
+    // taken in k+2. The first access after each reset is taken in k+4.
+    axil_run_on = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      int          aw_wait [6]   = '{0, 0, 4, 0, 0, 0};
+      int          w_wait [6]    = '{3, 4, 4, 0, 0, 0};
+      int          resp_wait [6] = '{0, 0, 0, 40, 0, 40};
+      bit          write         = (round < 4);
+      logic [11:0] address       = (round == 2) ? DATA_RESERVE : STARVE_LIMIT;
+      if (round == 4) begin
+        fall = cycle + 2 + cycle % 2;
+        wait_until(fall);
+        axil_pin_request = 1'b0;
+        wait_until(fall + 2);
+        axil_pin_request = 1'b1;
+        wait_until(fall + 4);
+        axil_launch(1'b0, GRANT_COUNT, 32'd0, 4'h0, 0, 0, 0);
+      end else begin
+        axil_launch(write, address, 32'd9, 4'hf, aw_wait[round], w_wait[round], resp_wait[round]);
+        while (!axil_busy) begin
+          @(posedge clk_core);
+        end
+        fall = axil_begin + 4;
+        wait_until(fall);
+        axil_pin_request = 1'b0;
+        wait_until(fall + 2);
+        axil_pin_request = 1'b1;
+      end
+      axil_finish(data, response, aborted);
+      if (!aborted) begin
+        fail($sformatf("an access completed across one-edge AXI reset %0d", round));
+      end
+      reset_shadow();
+      if (write) begin
+        axil_launch(1'b0, address, 32'd0, 4'h0, 0, 0, 0);
+      end else begin
+        axil_launch(1'b1, WEIGHT_LO, 32'h0123_4567, 4'hf, 0, 0, 0);
+        shadow_weight_lo = 32'h0123_4567;
+      end
+      axil_finish(data, response, aborted);
+      if (aborted || response !== OKAY || axil_handshake_cycle != fall + 8 || axil_ready_cycle != fall + 8) begin
+        fail($sformatf("first access after one-edge AXI reset %0d handshook at %0d, the reset ended at %0d", round,
+                       axil_handshake_cycle, axil_ready_cycle));
+      end
+      if (write && data !== ((address == DATA_RESERVE) ? 32'd2 : 32'd255)) begin
+        fail($sformatf("register %0h reads %0h after one-edge AXI reset %0d", address, data, round));
+      end
+    end
+    axil_run_on = 1'b0;
     for (int r = 0; r <= 8; r++) begin
       read_register(12'(4 * r), data);
     end
@@ -2611,50 +2738,54 @@ module langur_d2h_tb;
 
     // a second rst_core_n pulse sampled while the first reset is in progress
     // Returns between the two resets are lost. The link layer returns credits only after it has seen
-    // d2h_crd_ready low and then high since the latest release of rst_core_n.
-    fall = cycle;
-    script_credits(fall + 5, 1, 1);
-    script_credits(fall + 6, 1, 1);
-    core_reset_pulse(2, fall, rise);
-    wait_until(fall + 4);
-    core_reset_pulse(2, second_fall, rise);
-    seen_low = 1'b0;
-    at       = rise;
-    forever begin
-      wait_until(at + 1);
-      if (crd_ready_seen[at % 64] === 1'b0) begin
-        seen_low = 1'b1;
-      end else if (seen_low) begin
-        break;
+    // d2h_crd_ready low and then high since the latest release of rst_core_n. Pulses of two cycles are
+    // sampled by two edges, and pulses of one cycle by a single edge.
+    for (int length = 2; length >= 1; length--) begin
+      logic [9:0] crd_ready_expected = (length == 2) ? 10'b10_0110_0111 : 10'b11_1011_0111;
+      fall = cycle;
+      script_credits(fall + length + 3, 1, 1);
+      script_credits(fall + length + 4, 1, 1);
+      core_reset_pulse(length, fall, rise);
+      wait_until(fall + length + 2);
+      core_reset_pulse(length, second_fall, rise);
+      seen_low = 1'b0;
+      at       = rise;
+      forever begin
+        wait_until(at + 1);
+        if (crd_ready_seen[at % 64] === 1'b0) begin
+          seen_low = 1'b1;
+        end else if (seen_low) begin
+          break;
+        end
+        at++;
+        if (at > rise + 20) begin
+          fail("d2h_crd_ready did not rise after the second core reset");
+        end
       end
-      at++;
-      if (at > rise + 20) begin
-        fail("d2h_crd_ready did not rise after the second core reset");
+      script_credits(cycle, 3, 3);
+      script_credits(cycle + 1, 1, 3);
+      script_credits(cycle + 2, 0, 1);
+      wait_cycles(8);
+      for (int i = 0; i < 10; i++) begin
+        if (crd_ready_seen[(fall + i) % 64] !== crd_ready_expected[i]) begin
+          fail($sformatf("d2h_crd_ready is %b in cycle k+%0d of two overlapping core resets of %0d cycles",
+                         crd_ready_seen[(fall + i) % 64], i, length));
+        end
       end
-    end
-    script_credits(cycle, 3, 3);
-    script_credits(cycle + 1, 1, 3);
-    script_credits(cycle + 2, 0, 1);
-    for (int i = 0; i < 10; i++) begin
-      if (crd_ready_seen[(fall + i) % 64] !== ((10'b10_0110_0111 >> i) & 1)) begin
-        fail($sformatf("d2h_crd_ready is %b in cycle k+%0d of two overlapping core resets",
-                       crd_ready_seen[(fall + i) % 64], i));
+      if (second_fall != fall + length + 2 || at != fall + 2 * length + 5) begin
+        fail("setup: the second reset did not fall in the first reset's cycle with rst");
       end
+      expect_register(CREDITS, 32'h0000_0504, 32'h0000_7f7f);
+      for (int i = 0; i < 2; i++) begin
+        writes[i] = push_request(2, fresh_line(), make_opcode(WRITE), cycle + 1);
+        reads[i]  = push_request(3, fresh_line(), make_opcode(READ), cycle + 1);
+      end
+      for (int i = 0; i < 2; i++) begin
+        wait_done(2, writes[i]);
+        wait_done(3, reads[i]);
+      end
+      check_counters();
     end
-    if (second_fall != fall + 4 || at != fall + 9) begin
-      fail("setup: the second reset did not fall in the first reset's cycle with rst");
-    end
-    wait_cycles(8);
-    expect_register(CREDITS, 32'h0000_0504, 32'h0000_7f7f);
-    for (int i = 0; i < 2; i++) begin
-      writes[i] = push_request(2, fresh_line(), make_opcode(WRITE), cycle + 1);
-      reads[i]  = push_request(3, fresh_line(), make_opcode(READ), cycle + 1);
-    end
-    for (int i = 0; i < 2; i++) begin
-      wait_done(2, writes[i]);
-      wait_done(3, reads[i]);
-    end
-    check_counters();
 
     // data credits an engine write needs with no snoop response taken
     for (int reserve = 1; reserve <= 2; reserve++) begin
