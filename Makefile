@@ -126,8 +126,13 @@ ci: bench $(CI_LAYOUT)
 # SIGN-OFF
 # The layout include adds its final stages and own checks to SIGNOFF_BUILD, and the ECO's configuration
 # to SIGNOFF_CONFIGS. Every configuration is run, and the target fails if any of them fails.
-SIGNOFF_BUILD += kit synth eqcheck
+SIGNOFF_BUILD += kit synth eqcheck final-checks
 SIGNOFF_CONFIGS += $(SIGNOFF_CONFIG)
+
+# The project's own checks on the final netlist: scan flush, four-state reset and SLVT share
+.PHONY: final-checks
+final-checks: build/pnr/final.v
+	$(MAKE) check-scan check-reset check-slvt CHECK_NETLIST=build/pnr/final.v
 
 signoff: $(SIGNOFF_BUILD)
 	status=0; for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run $$config || status=1; done; exit $$status
