@@ -134,5 +134,7 @@ SIGNOFF_CONFIGS += $(SIGNOFF_CONFIG)
 final-checks: build/pnr/final.v
 	$(MAKE) check-scan check-reset check-slvt CHECK_NETLIST=build/pnr/final.v
 
+SIGNOFF_FLAGS ?= -j 8
+
 signoff: $(SIGNOFF_BUILD)
-	status=0; for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run $$config || status=1; done; exit $$status
+	status=0; for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run $$config $(SIGNOFF_FLAGS) || status=1; done; exit $$status
