@@ -68,3 +68,13 @@ named in the last column gives the cause and the fix.
      - 0 router violations
      - 13,105 (8,951 of cells)
      - ``route.rst``
+   * - signoff-1
+     - e656334
+     - whole sign-off of route-19
+     - +150.5 at SS
+     - 0
+     - +5.8 at FF
+     - none
+     - 0 (54 of 266 windows)
+     - 24,497 die
+     - ``signoff_first.rst``

@@ -7,28 +7,36 @@ merges reads to lines already in flight in a 19-entry window, and issues the res
 under request and data credits. Host completions fan out to every merged engine in one cycle. It is one
 flat ASAP7 block at 900 MHz with 20 register-file macros and an AXI4-Lite register port at 450 MHz.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture is the placed design at 19 entries (run place-19): engine queues in two west columns and a
-south row, the merge window's tag macros near the cache port on the east edge.
+The picture is the routed design (run route-19): engine queues in two west columns and a south row,
+the merge window's tag macros near the cache port on the east edge, signals on M2 to M7.
 
 ## Targets and results
 
-Not signed off. The design has been placed but not yet taken through the clock tree, routing and the
-full sign-off run.
+Not signed off yet. The first whole sign-off run (signoff-1) passed 28 checks and failed only the
+record of its figures, which the next run writes; every target below is met in it. The RTL is frozen
+at commit 51af1fd, and the outline is fixed from its measured area.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 900 MHz at SS, 0.63 V, 100 C | WNS +120.1 ps after detailed placement, ideal clocks, placement parasitics | place-19, dacf461 |
-| Override stage reserve | 110 ps at SS | 113.8 ps in the grant loop; 94.9 ps from the grant register (open) | place-19, dacf461 |
-| Line request rate | 900 M/s | 900.09 M/s on the sustained workload | bench, 51af1fd |
-| Request latency | at most 8 cycles | 5 cycles | bench, 51af1fd |
+| Core clock, setup | 900 MHz at SS, 0.63 V, 100 C with 5% OCV | +150.5 ps at SS in func, +1,058.8 ps in shift | signoff-1, e656334 |
+| Hold | no negative slack at SS and FF | +5.8 ps at FF | signoff-1, e656334 |
+| Override stage reserve | 110 ps at SS | 138.3 ps, routed with extracted parasitics | route-19, 0a90011 |
+| Line request rate | 900 M/s | 900.09 M/s on the sustained workload | signoff-1, e656334 |
+| Request latency | at most 8 cycles | 5 cycles | signoff-1, e656334 |
+| Port budgets, clock skew at port registers | locked limits | all met, port register skew 11.2 ps | signoff-1, e656334 |
+| Static IR drop | 2% per rail | 1.20% VDD, 1.09% VSS (estimate, specified macro power) | signoff-1, e656334 |
+| SLVT share | at most 25% of cells | 2.4% | route-19, 0a90011 |
 | Cells | about 48,000 | 48,770 logic cells (buffers and ties aside) | synth-19, 607faef |
-| SLVT share | at most 25% of cells | 1.8% after placement | place-19, 7847093 |
-| Utilization | 50% at RTL freeze | 53.5% after placement repair | place-19, dacf461 |
-| Mutants | 85% and 70% | 30 of 30, 20 of 20 in control logic | mutants, 51af1fd |
-| Static IR drop | 2% per rail | not measured yet | |
-| Setup and hold in both modes, routed | no negative slack | not measured yet | |
+| Utilization | 50% at RTL freeze | 50.1% at the start, 56.6% routed with taps | signoff-1, e656334 |
+| DRC and LVS | no error beyond a stock block's | pass (DRC on 54 of 266 windows) | signoff-1, e656334 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.5%, 98.4%; 30 of 30, 20 of 20 | signoff-1, e656334 |
+
+Open items:
+
+- The snoop-priority change measured 209 to 268 cells in a trial of the arbiter alone, at its limit of
+  240 (``eco/snoop_priority.rst``); the change itself is not made yet.
 
 Records of each run are in [runs/](runs/runs.rst).
 
@@ -38,7 +46,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the layout flow from synthesis
+It runs the sign-off command's lock, design, bench, mutant and coverage checks, the layout flow from synthesis
 through detailed placement with the scan chains stitched, the floorplan and scan check with its spoiled
 cases, the equivalence proof of the placed netlist against the RTL, and the sign-off command's early
 run on the placed DEF. Other targets:
@@ -46,11 +54,13 @@ run on the placed DEF. Other targets:
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis at the slow corner into `build/synth/` |
-| `make detail-place` | the layout flow through detailed placement into `build/pnr/` |
-| `make loop-report` | setup slack through the grant loop's override stage by endpoint group |
+| `make detail-place`, `make gds` | the layout flow through detailed placement, or to the GDS, into `build/pnr/` |
+| `make loop-report`, `loop-report-routed` | setup slack through the grant loop's override stage by endpoint group |
 | `make check-scan`, `check-reset`, `check-slvt` | scan flush of every chain, four-state reset simulation, SLVT share |
 | `make model` | the two Murphi models (outside CI; needs the Debian package rumur) |
-| `make signoff` | every stage and the whole sign-off run |
+| `make unit` | the unit benches |
+| `make eco-trial` | trial synthesis of the snoop-priority change against the base |
+| `make signoff` | every stage, the project's own checks on the final netlist and the whole sign-off run (about 50 minutes) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand (`ln -s /var/cache/langur/build build`).
 A stage is redone when the content of its inputs changes.
