@@ -7,7 +7,7 @@ DR-1 to DR-13 come from the first review and RC-1 to RC-6 from the second.
 Every fix below is part of the specification.
 
 Covers are testbench runs (``+test=NAME``), the Murphi models in ``formal/`` and flow runs.
-None has run yet, so every cover is pending until its result is entered here.
+Bench results are from the sign-off bench check at commit d878622 (eleven runs, all passing), the Murphi results from ``make model`` at commit dfef999, and layout results from the routed run route-19 and the sign-off run signoff-1 (see ``runs/``).
 
 
 Plan review
@@ -26,75 +26,67 @@ Plan review
      - With one data credit, a snoop response in cycle n leaves ready high in n+1, so a second response or a write spends a credit that is gone and the pool goes to −1
      - serious
      - ``d2h_snp_data_ready`` is a reservation. The credit leaves the pool when ready rises and comes back if not taken, and writes see the pool less the reservation
-     - ``+test=credits`` (one-credit pool, back-to-back snoop responses, a write in the same cycle), ``formal/messages.m``. Pending
+     - ``+test=credits`` (one-credit pool, back-to-back snoop responses, a write in the same cycle) passes. ``formal/messages.m`` passes, and fails (M7) when ready is not a reservation
    * - DR-2
      - An engine reads line X with tag 5 and again with tag 6. Tag 6 merges into tag 5's entry and overwrites the engine's slot, so tag 5 never completes
      - serious
      - Each entry keeps a 16-bit attached vector and an engine attaches once. The second read issues untracked
-     - ``+test=merge``, ``+test=random`` seeds 1 and 2 (every tag completes once), ``formal/pipeline.m``. Pending
+     - ``+test=merge`` passes, including every entry and engine pair. ``+test=random`` seeds 1 and 2 pass (every tag completes once). ``formal/pipeline.m`` passes, and fails (P2) without the attached bit
    * - DR-3
      - A merge into entry 7 granted in the cycle of entry 7's response writes its tag at the edge of the fan-out read, which returns the old word, and the engine gets no completion
      - serious
      - The registered response masks merges into its entry and marks it closing. The tags are read at r+2, after the last merge write at r+1
-     - ``+test=merge`` (response-to-merge offsets −3 to +3), ``formal/pipeline.m``. Pending
+     - ``+test=merge`` (response-to-merge offsets −3 to +3) passes. ``formal/pipeline.m`` fails (P4) without the closing mask
    * - DR-4
      - A write of line A in its compare stage while a read of A allocates entry 5 misses the entry and blocks nothing, so a later read of A merges onto stale data
      - serious
      - A registered allocation record is compared with every compare stage and head slot in the cycle in which it loads the entry
-     - ``+test=merge`` (write of A 0 to 3 cycles after the read, host answering the write first), ``formal/pipeline.m``. Pending
+     - ``+test=snoop`` (read of A on engine 0, write of A on engine 1 at offsets 0 to 3, host answering the write first, a read on engine 2 after) passes. ``formal/pipeline.m`` fails (P6) without the record compare
    * - DR-5
      - A read granted as a merge in the cycle after a snoop of its line, or after a blocking grant of its line, attaches to an entry that should be blocked
      - serious
      - No merge is granted while the snoop register holds a snoop, and the issue stage's block masks merges into its entry until the blocked bit is set
-     - ``+test=snoop`` (offsets s0 to s2), ``+test=merge`` (write then read of one line from one engine). Pending
+     - ``+test=snoop`` (offsets s0 to s2) and ``+test=counterexamples`` (P3, M8) pass. ``formal/pipeline.m`` fails (P3, P5) without the masks
    * - DR-6
      - A core reset with ids 0 to 7 outstanding loses or double-counts credit returns, and a late response for the old id 3 completes the new id 3
      - serious
      - The cache-port state resets, returns during reset are ignored, ids carry an epoch that flips at each reset, and the link layer restarts its credit state with ``rst_core_n``
-     - ``+test=core_reset`` (mid-traffic, tracked and untracked reads outstanding, late responses, a request in the first cycle after), ``formal/messages.m``. Pending
+     - ``+test=core_reset`` (mid-traffic, tracked and untracked reads outstanding, late responses, a request in the first cycle after) and ``+test=counterexamples`` (M1, M2, M4 to M6) pass. ``formal/messages.m`` passes with the link-layer rules it required
    * - DR-7
      - The AXI register gate opens only on a write, so an AXI reset never loads the defaults, and gated head-valid bits keep stale requests through a core reset
      - serious
      - Every gate's enable includes its domain's reset, and valid bits and state are not gated
-     - ``+test=axil_reset`` (every register read in the first cycle after), ``+test=core_reset`` (full heads, no request without a new one), on the RTL and the synthesized netlist. Pending
+     - ``+test=axil_reset`` and ``+test=core_reset`` pass on the RTL, and every run passes on the synthesized and the routed netlist (sign-off gate-level simulation, route-19)
    * - DR-8
      - Sign-off adds 2.0 or 1.0 mW to the macros' placeholder Liberty power of about 5 mW, so the 20 macros count about 135 mW instead of 36 and the grid fails
      - serious
      - Sign-off reads a run-time copy of the macros' Liberty with internal and leakage power removed
-     - Sign-off power and IR checks (2.0 and 1.0 mW a macro in the instance list, drop at most 2%). Pending
+     - Sign-off power and IR checks pass on route-19 (run signoff-1): the macros count 36.1 mW together (16 x 2.0 and 4 x 1.0 mW plus pin switching), and the static drop is 1.20% on VDD and 1.09% on VSS
    * - DR-9
      - Finding the heads that read a snooped line from D-bit vectors costs about 190 cells, so the late change needs about 300 cells at 24 entries and 340 at 32
      - serious
      - Each head carries the 5-bit index of its matching entry, and the override stage has room for a second level
-     - Trial synthesis of the late change against the base RTL, at most 240 cells added. Pending
+     - Trial synthesis (``make eco-trial``). The whole netlist cannot resolve the change (453 cells fewer than the base, with about 300 cells of seed noise), and the arbiter synthesized alone grew by 209, 239 and 268 cells over three seeds. At the limit, so still open
    * - DR-10
      - SDFH clock to QN, setup and gated-branch skew at SS leave about 880 ps, not 930. The grant-to-east-edge path had 50 ps of slack, and the late change adds 40 to 80 ps
      - serious
      - The grant is registered beside the arbiter and the D2H request is built in the next cycle (latency 5). Every path through the override stage keeps 110 ps of slack at SS
-     - Slack report by endpoint group after the first placement, every path through the override stage at 110 ps or more. Pending
+     - ``make loop-report-routed`` on route-19 with extracted parasitics: every path through the override stage keeps 138.3 ps or more, and the paths from the grant register 143.4 ps. After placement, before the loop registers were repaired against the reserve, the paths from the grant register had kept only 94.9 ps
    * - DR-11
      - A stage added later for timing moves every grant by a cycle, and the model no longer matches
      - minor
      - Every stage's depth is fixed in the specification and the model before the RTL
-     - ``+test=workload`` grant-trace comparison after every timing-driven RTL change. Pending
+     - ``+test=workload`` grant-trace comparison passes after the only loop change so far (the head index, commit 851d8c1)
    * - DR-12
      - A one-cycle core event between two ``clk_axil`` edges is never sampled
      - minor
      - Counters and sticky bits live in the core domain
-     - ``+test=registers`` (events on both core phases, read back over AXI4-Lite). Pending
+     - ``+test=registers`` passes
    * - DR-13
      - The plan gave the wrong reason for writing our own macro model
      - minor
      - The reason is now the kit model's own faults. It ORs data into the word, ignores the mask and does not compile
-     - ``+test=merge`` on our macro model (an allocation clears three slots, a merge writes one through the mask, read back). Pending
-
-
-Micro-architecture review
-=========================
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 30 8 32 24
+     - ``+test=merge`` (an entry of engines 0 to 3 re-allocated by engine 0 alone, then a merge by engine 2) and the tag wrapper unit bench pass
 
    * - Id
      - Failing case
@@ -105,29 +97,29 @@ Micro-architecture review
      - One line can hold several window entries while each head keeps a single entry index, so a merge or a block lands in one entry and misses the others
      - serious
      - One entry per line. A read whose line is in an unusable entry, or in the allocation record of its grant cycle, issues untracked
-     - ``formal/pipeline.m``, ``+test=merge``, ``+test=random`` seeds 1 and 2. Pending
+     - ``formal/pipeline.m`` (one entry per line) passes, as do ``+test=random`` seeds 1 and 2 and the RTL assertion that no two valid entries hold one line
    * - RC-2
      - A write granted one cycle after an allocating read of its line sees neither the new entry nor the record, so the entry is never blocked
      - serious
      - The candidate-versus-record match is registered with the grant, and the issue stage blocks the record's entry
-     - ``+test=merge`` (write one cycle after the read), ``formal/pipeline.m``. Pending
+     - ``+test=snoop`` and ``+test=counterexamples`` (P3, a write one to four cycles after the allocating read) pass. ``formal/pipeline.m`` fails (P3) without the registered record match
    * - RC-3
      - The link layer returns its initial credits while the block is still in reset, and the pools lose them
      - serious
      - New output ``d2h_crd_ready``. Returns are counted only while it is 1, and the link layer returns credits only then
-     - ``+test=core_reset``, ``+test=credits`` (returns during and just after a reset). Pending
+     - ``+test=core_reset`` and ``+test=counterexamples`` (M1, M2) pass. The messages model showed that returns in the first cycles of the reset are still counted and cleared, so the link-layer rule waits for the rise of ``d2h_crd_ready`` after the release
    * - RC-4
      - After two core resets the epoch bit is back at its old value, so a response to a request from two resets ago is accepted
      - serious
      - One bit cannot tell the two apart, so the link layer discards every response to a request from before a core reset (integration rule)
-     - Integration rule, checked with the chip. ``+test=core_reset`` runs two resets with a host model that follows it. Pending
+     - Integration rule. ``+test=core_reset`` and ``+test=counterexamples`` (M6) run two resets with a host that follows it, and every run fails on a duplicate outstanding id
    * - RC-5
      - An engine's second merge into an entry, granted in the cycle after its first, overwrites the first tag, because the attached bit is not yet set
      - serious
      - The merge in the grant register masks that engine from that entry until the attached bit is set
-     - ``+test=merge`` (two back-to-back reads of one line from one engine onto another engine's entry), ``formal/pipeline.m``. Pending
+     - ``+test=merge`` (back-to-back reads of one line from one engine) passes. ``formal/pipeline.m`` fails (P1) without the mask
    * - RC-6
      - The skew between the ``clk_core`` and ``clk_axil`` pins is taken as zero, so a real skew can break hold between the domains
      - serious
      - The integration notes limit the pin skew to 10 ps at every corner, and the SDC adds it to the uncertainty between the clocks in both directions
-     - Sign-off timing at SS and FF with the added uncertainty. Pending
+     - Sign-off timing of route-19 (run signoff-1) with the added uncertainty passes setup and hold at SS, TT and FF in both modes, with +5.8 ps of hold at FF
