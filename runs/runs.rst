@@ -78,3 +78,13 @@ named in the last column gives the cause and the fix.
      - 0 (54 of 266 windows)
      - 24,497 die
      - ``signoff_first.rst``
+   * - signoff-2
+     - 9ef0f29
+     - make signoff, every stage rebuilt, SIGNOFF PASS
+     - +150.5 at SS
+     - 0
+     - +5.8 at FF
+     - none
+     - 0 (54 of 266 windows)
+     - 24,497 die
+     - ``signoff_first.rst``

@@ -1,0 +1,16 @@
+name,figure,value
+langur_d2h,bench_line_requests_mps,900.09
+langur_d2h,bench_request_latency_cycles,5
+langur_d2h,cell_area_um2,8797.16
+langur_d2h,core_area_um2,23145.2
+langur_d2h,die_area_um2,24497
+langur_d2h,excepted_endpoints,8
+langur_d2h,exceptions,4
+langur_d2h,hold_slack_ns,0.005812
+langur_d2h,max_delays_ns,1.111
+langur_d2h,period_ns,1.111
+langur_d2h,power_mw,46.3413
+langur_d2h,setup_slack_ns,0.150543
+langur_d2h,synth_cells,48903
+langur_d2h,timed_endpoints,35910
+langur_d2h,wire_length_um,681205

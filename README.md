@@ -14,17 +14,18 @@ the merge window's tag macros near the cache port on the east edge, signals on M
 
 ## Targets and results
 
-Not signed off yet. The first whole sign-off run (signoff-1) passed 28 checks and failed only the
-record of its figures, which the next run writes; every target below is met in it. The RTL is frozen
-at commit 51af1fd, and the outline is fixed from its measured area.
+Signed off: `make signoff` at commit 9ef0f29 (run signoff-2) rebuilt every stage and gave SIGNOFF PASS,
+with 28 checks passed and the project's own scan flush, four-state reset and SLVT checks passing on the
+final netlist. The RTL is frozen at commit 51af1fd, and the outline is fixed from its measured area.
+Figures from the first whole run (signoff-1) are the same.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 900 MHz at SS, 0.63 V, 100 C with 5% OCV | +150.5 ps at SS in func, +1,058.8 ps in shift | signoff-1, e656334 |
-| Hold | no negative slack at SS and FF | +5.8 ps at FF | signoff-1, e656334 |
+| Core clock, setup | 900 MHz at SS, 0.63 V, 100 C with 5% OCV | +150.5 ps at SS in func, +1,058.8 ps in shift | signoff-2, 9ef0f29 |
+| Hold | no negative slack at SS and FF | +5.8 ps at FF | signoff-2, 9ef0f29 |
 | Override stage reserve | 110 ps at SS | 138.3 ps, routed with extracted parasitics | route-19, 0a90011 |
-| Line request rate | 900 M/s | 900.09 M/s on the sustained workload | signoff-1, e656334 |
-| Request latency | at most 8 cycles | 5 cycles | signoff-1, e656334 |
+| Line request rate | 900 M/s | 900.09 M/s on the sustained workload | signoff-2, 9ef0f29 |
+| Request latency | at most 8 cycles | 5 cycles | signoff-2, 9ef0f29 |
 | Port budgets, clock skew at port registers | locked limits | all met, port register skew 11.2 ps | signoff-1, e656334 |
 | Static IR drop | 2% per rail | 1.20% VDD, 1.09% VSS (estimate, specified macro power) | signoff-1, e656334 |
 | SLVT share | at most 25% of cells | 2.4% | route-19, 0a90011 |
@@ -36,7 +37,10 @@ at commit 51af1fd, and the outline is fixed from its measured area.
 Open items:
 
 - The snoop-priority change measured 209 to 268 cells in a trial of the arbiter alone, at its limit of
-  240 (``eco/snoop_priority.rst``); the change itself is not made yet.
+  240 (``eco/snoop_priority.rst``, listed in `signoff/pending`). The change itself, as an ECO on the
+  routed base, is not made yet.
+- Slack and power on paths through the register-file macros rest on their typical-only Liberty, so
+  those figures are estimates.
 
 Records of each run are in [runs/](runs/runs.rst).
 
