@@ -3,7 +3,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF = signoff
 
-.PHONY: all synth synth-timing eqcheck kit model bench early ci signoff
+.PHONY: all synth synth-timing equiv kit model bench early ci signoff
 .DELETE_ON_ERROR:
 
 all: synth
@@ -25,7 +25,7 @@ include tools/tools.mk
 
 synth: $(SYNTH_NETLIST)
 
-eqcheck: $(EQUIV_DIR)/passed
+equiv: $(EQUIV_DIR)/passed
 
 # NETLIST TIMING
 # The synthesized netlist at the slow corner with ideal clocks and no wires, in each mode
@@ -121,12 +121,12 @@ CI_NETLIST ?= $(SYNTH_NETLIST)
 CI_DEF ?= $(SYNTH_NETLIST)
 
 ci: bench $(CI_LAYOUT)
-	$(MAKE) eqcheck early EQUIV_NETLIST=$(CI_NETLIST) EARLY_INPUT=$(CI_DEF)
+	$(MAKE) equiv early EQUIV_NETLIST=$(CI_NETLIST) EARLY_INPUT=$(CI_DEF)
 
 # SIGN-OFF
 # The layout include adds its final stages and own checks to SIGNOFF_BUILD, and the ECO's configuration
 # to SIGNOFF_CONFIGS. Every configuration is run, and the target fails if any of them fails.
-SIGNOFF_BUILD += kit synth eqcheck final-checks
+SIGNOFF_BUILD += kit synth equiv final-checks
 SIGNOFF_CONFIGS += $(SIGNOFF_CONFIG)
 
 # The project's own checks on the final netlist: scan flush, four-state reset and SLVT share
