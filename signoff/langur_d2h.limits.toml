@@ -75,3 +75,9 @@ min = 900
 [[goal]]
 figure = "bench_request_latency_cycles"   # FIGURE request_latency_cycles, empty queue, no contention
 max = 8
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"                # 1.4:1 at 50% utilization of the frozen RTL: 184.41 x 132.84 um die
+min = 24250
+max = 24500
