@@ -1,0 +1,402 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+# ROUTED BASE
+# Read as signed off, with both corners, and stripped of its fillers so that the new cells find room.
+set ::clock_tree_built 1
+read_db $base_dir/final.odb
+define_corners {*}[dict keys $timing_corners]
+dict for {name kit_corner} $timing_corners {
+  lassign [library_files $kit_corner] lefs libs
+  foreach lib $libs {
+    read_liberty -corner $name $lib
+  }
+}
+read_timing_setup {}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set db [ord::get_db]
+set base_instances [llength [$block getInsts]]
+remove_fillers
+set placed_instances [llength [$block getInsts]]
+puts "eco: base $base_instances instances, $placed_instances without fillers"
+
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -start_incremental
+
+source $edits_file
+
+proc net_of {spec} {
+  global block eco_nets
+  lassign $spec kind name
+  if {$kind eq "base"} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "base net $name not found"
+    }
+    return $net
+  }
+  if {$kind ne "new"} {
+    error "no net for $spec"
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $net setSigType SIGNAL
+    dict set eco_nets $name 1
+  }
+  return $net
+}
+set eco_nets {}
+
+# REWIRING
+# Every load of a base request net moves to the output that replaces it. Buffers and inverters
+# behind such a net move with it and then carry the new request.
+set touched {}
+set moved_loads 0
+foreach item $eco_rewire {
+  lassign $item base_name spec
+  set base_net [net_of [list base $base_name]]
+  set new_net [net_of $spec]
+  foreach iterm [$base_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $new_net
+      incr moved_loads
+    }
+  }
+  if {[llength [$base_net getBTerms]] > 0} {
+    error "base net $base_name drives a port"
+  }
+  dict set touched [$base_net getName] 1
+  dict set touched [$new_net getName] 1
+}
+
+# NEW CELLS
+# Flops take the clock leaf of the nearest flop that no clock gate drives, and join its scan
+# enable. Every cell starts at the centre of the pins that it connects to, and legalization then
+# moves only the new cells.
+proc gated {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return 1
+    }
+    set input NULL
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net $input
+  }
+}
+
+set new_cells {}
+set new_flops {}
+foreach item $eco_cells {
+  lassign $item kind name master_name pins
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  if {[$block findInst $name] ne "NULL"} {
+    error "instance $name exists in the base"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin spec} $pins {
+    if {$spec eq "clock"} {
+      continue
+    }
+    set net [net_of $spec]
+    [$inst findITerm $pin] connect $net
+    dict set touched [$net getName] 1
+  }
+  lappend new_cells $inst
+  if {$kind eq "flop"} {
+    lappend new_flops $inst
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc connected_centre {inst placed} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getName] eq "scan_en"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || ![dict exists $placed $neighbour]} {
+        continue
+      }
+      lassign [centre $neighbour] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+set placed {}
+set new_set [dict create {*}[concat {*}[lmap inst $new_cells {list $inst 1}]]]
+foreach inst [$block getInsts] {
+  if {![dict exists $new_set $inst]} {
+    dict set placed $inst 1
+  }
+}
+set pending $new_cells
+for {set pass 0} {$pass < 6 && [llength $pending] > 0} {incr pass} {
+  set next {}
+  foreach inst $pending {
+    set point [connected_centre $inst $placed]
+    if {$point eq {}} {
+      lappend next $inst
+      continue
+    }
+    $inst setLocation {*}$point
+    $inst setPlacementStatus PLACED
+    dict set placed $inst 1
+  }
+  set pending $next
+}
+if {[llength $pending] > 0} {
+  error "[llength $pending] new cells have no placed neighbour"
+}
+
+# Clock and scan enable of the nearest ungated flop
+set base_flops {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_flops $inst] >= 0} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set enable_pin [$inst findITerm SE]
+  if {$clock_pin eq "NULL" || $enable_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  lappend base_flops $inst
+}
+proc nearest {inst candidates} {
+  lassign [centre $inst] x y
+  set best NULL
+  set best_distance 0
+  foreach other $candidates {
+    lassign [centre $other] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+set ungated {}
+foreach inst $base_flops {
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {![dict exists $ungated $clock_net]} {
+    dict set ungated $clock_net [expr {![gated $clock_net]}]
+  }
+}
+set leaf_flops [lmap inst $base_flops {
+  expr {[dict get $ungated [[$inst findITerm CLK] getNet]] ? $inst : [continue]}
+}]
+foreach inst $new_flops {
+  set neighbour [nearest $inst $leaf_flops]
+  set clock_net [[$neighbour findITerm CLK] getNet]
+  if {[$clock_net getName] eq "clk_core" || [llength [$clock_net getBTerms]] > 0} {
+    error "nearest ungated flop [$neighbour getName] hangs on the clock root"
+  }
+  [$inst findITerm CLK] connect $clock_net
+  [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
+  puts "eco: [$inst getName] on clock leaf [$clock_net getName] of [$neighbour getName]"
+}
+
+# SCAN CHAIN
+# The new flops go, in order of their x, into the chain of the nearest chain flop that has a
+# successor, right behind it, so that the chain's parity and every other position's order stay.
+set chain_of {}
+set chains {}
+set channel [open $base_dir/scan_chains.txt]
+set header {}
+while {[gets $channel line] >= 0} {
+  if {[string match "#*" $line]} {
+    lappend header $line
+  } elseif {[lindex $line 0] eq "chain"} {
+    lassign $line - chain clock count parity
+    dict set chains $chain [list $clock {}]
+  } elseif {[lindex $line 0] eq "flop"} {
+    lassign $line - chain position name
+    set entry [dict get $chains $chain]
+    lset entry 1 end+1 $name
+    dict set chains $chain $entry
+    dict set chain_of $name [list $chain $position]
+  }
+}
+close $channel
+
+set centre_x 0
+set centre_y 0
+foreach inst $new_flops {
+  lassign [centre $inst] x y
+  incr centre_x $x
+  incr centre_y $y
+}
+set probe [lindex $new_flops 0]
+set candidates {}
+foreach inst $leaf_flops {
+  set name [$inst getName]
+  if {![dict exists $chain_of $name]} {
+    continue
+  }
+  lassign [dict get $chain_of $name] chain position
+  lassign [dict get $chains $chain] clock flops
+  if {$clock eq "clk_core" && $position < [llength $flops] - 1} {
+    lappend candidates $inst
+  }
+}
+set anchor [nearest $probe $candidates]
+lassign [dict get $chain_of [$anchor getName]] chain position
+lassign [dict get $chains $chain] clock flops
+set successor [$block findInst [lindex $flops [expr {$position + 1}]]]
+set shift_net [[$anchor findITerm QN] getNet]
+if {[[$successor findITerm SI] getNet] ne $shift_net} {
+  error "chain $chain: [$successor getName] does not shift from [$anchor getName]"
+}
+set ordered [lsort -command {apply {{a b} {
+  expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}
+}}} $new_flops]
+foreach inst $ordered {
+  [$inst findITerm SI] connect $shift_net
+  dict set touched [$shift_net getName] 1
+  set shift_net [[$inst findITerm QN] getNet]
+}
+[$successor findITerm SI] disconnect
+[$successor findITerm SI] connect $shift_net
+dict set touched [$shift_net getName] 1
+set anchor_chain $chain
+set names [lmap inst $ordered {string map {\\ {}} [$inst getName]}]
+dict set chains $chain [list $clock [linsert $flops [expr {$position + 1}] {*}$names]]
+
+file mkdir $pnr_dir
+set channel [open $pnr_dir/scan_chains.txt w]
+puts $channel "# Generated by eco/insert.tcl from the base's chains and the new flops; do not edit."
+foreach line [lrange $header 1 end] {
+  puts $channel $line
+}
+foreach chain [lsort -integer [dict keys $chains]] {
+  lassign [dict get $chains $chain] clock flops
+  puts $channel "chain $chain $clock [llength $flops] [expr {[llength $flops] % 2}]"
+}
+foreach chain [lsort -integer [dict keys $chains]] {
+  set position 0
+  foreach name [lindex [dict get $chains $chain] 1] {
+    puts $channel "flop $chain $position $name"
+    incr position
+  }
+}
+close $channel
+puts "eco: chain $anchor_chain takes [llength $new_flops] flops behind [$anchor getName]"
+
+# LEGALIZATION AND REPAIR
+# Base cells are locked and base cells and nets untouchable, so that only the new cells move and
+# repair sizes and buffers only the new logic.
+proc lock_base {status} {
+  global block new_cells
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $new_cells $inst]} {
+      continue
+    }
+    if {$status eq "LOCKED" && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      incr count
+    } elseif {$status eq "PLACED" && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+      incr count
+    }
+  }
+  return $count
+}
+set new_cells [dict create {*}[concat {*}[lmap inst $new_cells {list $inst 1}]]]
+
+lock_base LOCKED
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+set before_repair [llength [$block getInsts]]
+set new_names [lmap inst [dict keys $new_cells] {$inst getName}]
+set new_nets [dict keys $eco_nets]
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+unset_dont_touch [get_cells $new_names]
+unset_dont_touch [get_nets $new_nets]
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+set repair_cells [expr {[llength [$block getInsts]] - $before_repair}]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "LOCKED" && ![dict exists $new_cells $inst] && ![[$inst getMaster] isBlock]} {
+    dict set new_cells $inst 1
+  }
+}
+detailed_placement
+lock_base PLACED
+check_placement -verbose
+
+puts "eco: [dict size $new_cells] cells added ([llength $new_flops] flops, $repair_cells by repair), $moved_loads loads moved"
+set channel [open $pnr_dir/touched_nets.txt w]
+foreach inst [dict keys $new_cells] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+puts $channel [join [dict keys $touched] \n]
+close $channel
+puts "eco: [dict size $touched] nets touched"
+
+save_stage insert
+
+# INCREMENTAL GLOBAL ROUTE
+# Every net whose pins changed loses its wires and gets new guides; all other routes stay.
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+global_route -end_incremental -congestion_report_file $pnr_dir/reports/congestion.rpt
+puts "eco: wires of $destroyed nets destroyed for rerouting"
+
+estimate_parasitics -global_routing
+report_stage global_route
+report_corners global_route
+save_stage global_route

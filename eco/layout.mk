@@ -1,0 +1,93 @@
+# REVISION NETLIST
+# The patched RTL is synthesized as the base is, but with the snoop-priority module kept whole.
+# This netlist is the revision's reference for equivalence.
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_SYNTH_COMMAND = $(SYNTH) tools/eco_synth.tcl $(ECO_SYNTH_DIR) constraints/func.sdc $(ECO_RTL)
+
+build/stamps/eco-synth: $(ECO_RTL) tools/eco_synth.tcl tools/synth.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl FORCE
+	$(call stamp,$(ECO_SYNTH_COMMAND))
+
+$(ECO_NETLIST): build/stamps/eco-synth
+	@mkdir -p $(ECO_SYNTH_DIR)
+	$(ECO_SYNTH_COMMAND) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(ECO_SYNTH_DIR)/cell_counts.txt
+
+# CARRY
+# The kept module's inputs are matched with base nets of the same function, and the module is
+# synthesized again over those nets, so that it reads them in the polarity that the base has.
+ECO_CARRY_DIR = $(ECO_DIR)/carry
+ECO_MODULE_PORTS = clk:1:input,rst:1:input,snoop_hit:1:input,snoop_match:19:input,rec_snooped:1:input,rec_entry:5:input,cand_valid:16:input,cand_class:32:input,cand_idx:80:input,cand_first:16:input,req_pool:7:input,req_lower:16:input,starve_any:1:input,req:16:output
+ECO_CARRY_COMMAND = python3 eco/carry.py $(PNR_DIR)/final.v $(ECO_NETLIST) --out $(ECO_CARRY_DIR) --rtl-ports $(ECO_MODULE_PORTS)
+ECO_WRAPPER_COMMAND = $(SYNTH) tools/eco_carry_synth.tcl $(ECO_CARRY_DIR)/synth $(ECO_CARRY_DIR)/wrapper.sdc \
+  $(ECO_CARRY_DIR)/wrapper.sv $(ECO_DIR)/rtl/snoop_priority.sv
+ECO_EDITS_COMMAND = python3 eco/edits.py $(ECO_CARRY_DIR)/synth/snoop_priority_carry.v $(ECO_CARRY_DIR) \
+  --revision $(ECO_NETLIST) --output $(ECO_CARRY_DIR)/edits.tcl
+
+build/stamps/eco-carry: eco/carry.py eco/netlists.py eco/edits.py tools/eco_carry_synth.tcl $(PNR_DIR)/final.v \
+  $(ECO_NETLIST) $(ECO_DIR)/rtl/snoop_priority.sv FORCE
+	$(call stamp,$(ECO_CARRY_COMMAND) $(ECO_WRAPPER_COMMAND) $(ECO_EDITS_COMMAND))
+
+$(ECO_CARRY_DIR)/edits.tcl: build/stamps/eco-carry
+	@mkdir -p $(ECO_CARRY_DIR)
+	$(ECO_CARRY_COMMAND)
+	$(ECO_WRAPPER_COMMAND) > $(ECO_CARRY_DIR)/synth.log 2>&1 || { tail -30 $(ECO_CARRY_DIR)/synth.log; exit 1; }
+	$(ECO_EDITS_COMMAND)
+
+# LAYOUT
+# The routed base is read, the carried cells are placed and repaired with every base cell locked,
+# and the nets that changed are routed again. Fill, netlist and GDS follow as in the base flow.
+ECO_PNR_DIR = $(ECO_DIR)/pnr
+ECO_PNR_ENV = BASE_DIR=$(PNR_DIR) EDITS=$(ECO_CARRY_DIR)/edits.tcl PNR_DIR=$(ECO_PNR_DIR) SDC=$(PNR_SDC)
+ECO_PNR_COMMON = $(PNR_COMMON) eco/settings.tcl
+
+define eco_stage
+	@mkdir -p $(ECO_PNR_DIR)/logs $(ECO_PNR_DIR)/reports
+	@echo "eco layout: $(2)"
+	@$(ECO_PNR_ENV) $(PNR) -exit $(1) > $(ECO_PNR_DIR)/logs/$(2).log 2>&1 || \
+	  { tail -n 30 $(ECO_PNR_DIR)/logs/$(2).log; echo "eco layout: $(2) failed, see $(ECO_PNR_DIR)/logs/$(2).log"; exit 1; }
+endef
+
+build/stamps/eco_insert: eco/insert.tcl $(ECO_PNR_COMMON) $(PNR_DIR)/final.odb $(PNR_DIR)/scan_chains.txt \
+  $(ECO_CARRY_DIR)/edits.tcl FORCE
+	$(call stamp,$(ECO_PNR_ENV) $(PNR) -exit eco/insert.tcl)
+
+$(ECO_PNR_DIR)/global_route.odb $(ECO_PNR_DIR)/scan_chains.txt &: build/stamps/eco_insert
+	$(call eco_stage,eco/insert.tcl,insert)
+	@grep -E '^eco:' $(ECO_PNR_DIR)/logs/insert.log
+
+build/stamps/eco_route: eco/route.tcl $(ECO_PNR_COMMON) $(ECO_PNR_DIR)/global_route.odb FORCE
+	$(call stamp,$(ECO_PNR_ENV) $(PNR) -exit eco/route.tcl)
+
+$(ECO_PNR_DIR)/route.odb: build/stamps/eco_route
+	$(call eco_stage,eco/route.tcl,route)
+
+build/stamps/eco_finish: flow/finish.tcl $(ECO_PNR_COMMON) $(ECO_PNR_DIR)/route.odb FORCE
+	$(call stamp,$(ECO_PNR_ENV) $(PNR) -exit flow/finish.tcl)
+
+$(ECO_PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v $(ECO_PNR_DIR)/final_stream.txt &: build/stamps/eco_finish
+	$(call eco_stage,flow/finish.tcl,finish)
+
+$(ECO_PNR_DIR)/final.gds: flow/gds.py $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final_stream.txt
+	@$(KLAYOUT) -zz -rd def_file=$(ECO_PNR_DIR)/final.def -rd inputs=$(ECO_PNR_DIR)/final_stream.txt \
+	  -rd out=$@ -r flow/gds.py > $(ECO_PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_PNR_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(ECO_PNR_DIR)/logs/gds.log
+
+.PHONY: eco-synth eco-carry eco-insert eco-route eco-finish eco-gds eco-checks
+eco-synth: $(ECO_NETLIST)
+eco-carry: $(ECO_CARRY_DIR)/edits.tcl
+eco-insert: $(ECO_PNR_DIR)/global_route.odb
+eco-route: $(ECO_PNR_DIR)/route.odb
+eco-finish: $(ECO_PNR_DIR)/final.odb
+eco-gds: $(ECO_PNR_DIR)/final.gds
+
+# OWN CHECKS ON THE REVISION
+# Floorplan rules on the revision's layout (macros, pins and rows as in the base), and the scan
+# flush, four-state reset and SLVT share on its final netlist with its own chain file
+eco-checks: $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v $(ECO_PNR_DIR)/scan_chains.txt
+	$(MAKE) check-floorplan PNR_DIR=$(ECO_PNR_DIR) CHECK_STAGE=final
+	$(MAKE) check-scan check-reset-netlist check-slvt CHECK_NETLIST=$(ECO_PNR_DIR)/final.v \
+	  CHECK_CHAINS=$(ECO_PNR_DIR)/scan_chains.txt
+
+SIGNOFF_BUILD += $(ECO_PNR_DIR)/final.gds eco-checks
+SIGNOFF_CONFIGS += signoff/$(TOP)_eco.toml
