@@ -171,5 +171,63 @@ The chain lengths are recorded at RTL freeze, and the longest core chain is abou
 Hand-off views
 ==============
 
-The block is handed over as GDS, LEF, Liberty, netlist, SPEF and SDC, built from the routed database of each revision.
-Timing in the Liberty on paths through the SRAM macros rests on their typical-only Liberty, derated by 10%, and is an estimate.
+Each revision is handed over from its routed and signed-off database.
+``make handoff`` writes the base revision's views to ``build/handoff/base`` from ``build/pnr``, and ``make handoff-eco`` writes the late change's to ``build/handoff/eco`` from ``build/eco/pnr``.
+The make variables ``HANDOFF_SOURCE``, ``HANDOFF_DIR`` and ``HANDOFF_SIGNOFF`` name another layout folder, output folder and sign-off report.
+No layout stage is run again.
+The views are made only once the revision's sign-off report gives PASS and names the layout's final DEF, and the layout tool must write the same DEF again from the final database.
+The GDS is copied only if it is the file that the report names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - File
+     - Use
+     - Made from
+   * - ``langur_d2h.gds``
+     - The block's layout for the chip's GDS merge. The register-file macros are empty cells of their own name, to be replaced by their layout at the merge.
+     - A copy of the final GDS.
+   * - ``langur_d2h.lef``
+     - Abstract for placement and routing at the parent.
+     - The final database, with every layer that the block uses (M1 to M9) blocked over the whole die. Signal pins are on M4 to M7 at the edges, and VDD and VSS are the M8 and M9 straps. The abstract is read back and held to the database: pin names, directions, layers and die size.
+   * - ``langur_d2h_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing models of the functional mode for the parent's timing and clock tree.
+     - One session for each corner, with only that corner's libraries, the extracted parasitics and a copy of the functional constraints without ``set_driving_cell``. The arcs include the block's derates.
+   * - ``langur_d2h.v``
+     - Netlist for simulation, equivalence and flat timing.
+     - The final database, without fill, decap and tap cells.
+   * - ``langur_d2h_physical.v``
+     - Netlist for LVS and power at the parent.
+     - The final database, every instance included, with the VDD and VSS connections.
+   * - ``langur_d2h_max.spef``, ``_min.spef``
+     - Parasitics for flat timing of the block inside the parent.
+     - Extraction of the final database with the platform's rules and sign-off's via resistances.
+   * - ``langur_d2h_func.sdc``, ``_shift.sdc``
+     - The block's constraints in each mode, as signed off.
+     - The project's constraints read on the final database at the slow and the fast corner, and written out as plain SDC.
+   * - ``manifest.txt``
+     - Record of what was handed over.
+     - The SHA-256 of every view and of the source layout files.
+
+Times are in ps and capacitances in fF.
+The platform's extraction rules hold a single model, so the maximum and minimum RC files are the same extraction, as they are in sign-off.
+The layout tool's extraction gives about 8% more wire capacitance than sign-off's (run handoff-1), so flat timing from these files is slightly pessimistic.
+
+The written constraints name no script.
+Each port delay counts from a reference register (``-reference_pin``), whose clock arrives at the block's mean register arrival, because that is where the port budgets are measured.
+A parent that times the block flat must prefix that pin with the block's instance name.
+A parent that times the Liberty models with ideal clocks takes the block's insertion delay from the models' clock tree delays, which the timer removes from the clock edge.
+A parent with a propagated tree must clock its own registers on these ports at the block's insertion delay, which the models' clock tree delays also give.
+The drivers and loads that the block assumes are those of the section on port budgets, drivers and loads.
+In shift mode both reference registers sit behind clock gates.
+A reader that passes no clock edge through a gate whose scan enable is held at 1, as OpenSTA does with the kit's own SEQ library, times none of the shift-mode ports from that file.
+
+The models hold the functional mode only.
+Scan shift is timed with the netlist, the parasitics and the shift constraints.
+Timing on paths through the register-file macros rests on their typical-only Liberty, derated by 10%, and is an estimate.
+No port's worst path passes through a macro, so the port arcs rest on the cells' own corners, and only the models' minimum period, which covers the macros' paths too, is an estimate.
+
+A parent that times the models with ideal clocks sees every port 1 to 72 ps better than the block's own timing (run handoff-1), the most on input hold.
+The block's constraints charge each port with the skew and on-chip variation between its reference register and the register behind the pin, and the models' clock tree delays leave that out.
+Hold at the block's inputs must therefore be closed with a propagated tree, or with the block's own figures from the run record "Hand-off views of the base revision".

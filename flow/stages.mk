@@ -174,3 +174,4 @@ gds: $(PNR_DIR)/final.gds
 final-picture: $(PNR_DIR)/final.png
 
 SIGNOFF_BUILD += $(PNR_DIR)/final.gds check-clocks
+include flow/handoff.mk
