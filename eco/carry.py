@@ -15,6 +15,7 @@ Writes, into the output folder:
 """
 import argparse
 import re
+import subprocess
 import sys
 from collections import Counter
 from pathlib import Path
@@ -22,8 +23,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import netlists  # noqa: E402
 
-PATTERNS = 4096
+PATTERNS = 8192
 SEED = 17
+CHECK_SEEDS = (29, 31)
 CARRY_LIMIT = 60
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_S?L$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_S?L$")
@@ -39,6 +41,7 @@ def main():
     parser.add_argument("--output", default="req", help="module output that replaces it")
     parser.add_argument("--rtl-ports", required=True, help="the module's RTL ports as NAME:WIDTH:DIRECTION,...")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--synthesize", help="command that synthesizes a trial wrapper, with {out}, {sdc} and {wrapper}")
     arguments = parser.parse_args()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -61,14 +64,31 @@ def main():
     instance = instance[0]
 
     # SIMULATION
+    # One run of each netlist finds the candidates, and runs on other seeds must agree on every
+    # cut, since a net that differs only on rare patterns can look equal on one set.
     constants = {"scan_en": 0}
-    base_run = netlists.Simulation(functions, PATTERNS, SEED, constants)
-    base_run.run(base.instances, base.inputs, base.assigns)
-    revision_run = netlists.Simulation(functions, PATTERNS, SEED, constants)
     output_ports = sorted({re.sub(r"\[\d+\]$", "", name) for name in kept.outputs})
-    revision_run.output_pins[arguments.module] = output_ports
-    revision_run.run(top.instances, top.inputs, top.assigns)
+
+    def simulate(seed):
+        base_run = netlists.Simulation(functions, PATTERNS, seed, constants)
+        base_run.run(base.instances, base.inputs, base.assigns)
+        revision_run = netlists.Simulation(functions, PATTERNS, seed, constants)
+        revision_run.output_pins[arguments.module] = output_ports
+        revision_run.run(top.instances, top.inputs, top.assigns)
+        return base_run, revision_run
+
+    base_run, revision_run = simulate(SEED)
+    checks = [simulate(seed) for seed in CHECK_SEEDS]
     mask = base_run.mask
+
+    def agrees(net, base_net, polarity):
+        for check_base, check_revision in checks:
+            value = check_revision.value[net]
+            if polarity:
+                value = ~value & check_base.mask
+            if check_base.value.get(base_net) != value:
+                return False
+        return True
 
     # BASE NETS BY FUNCTION
     drivers = {}
@@ -95,8 +115,8 @@ def main():
         if netlists.FLOP.match(inst.cell):
             return (0, net)
         if BUFFER.match(inst.cell) or INVERTER.match(inst.cell):
-            return (3, net)
-        return (2, net)
+            return (2, net)
+        return (3, net)
 
     def base_match(value):
         same = sorted(by_value.get(value, []), key=rank)
@@ -113,6 +133,8 @@ def main():
 
     # CUTS
     cuts = {}
+    options = {}
+    rejected = []
     carried = []
     carried_names = set()
 
@@ -125,11 +147,17 @@ def main():
         if value == 0 or value == mask:
             raise SystemExit(f"revision net {net} is constant on every pattern; the patterns are too weak")
         same, inverted = base_match(value)
-        if same and rank(same[0])[0] < 3 or same and not inverted:
-            cuts[net] = (same[0], 0)
-            return
-        if inverted:
-            cuts[net] = (inverted[0], 1)
+        found = {}
+        for candidates, polarity in ((same, 0), (inverted, 1)):
+            for candidate in candidates:
+                if agrees(net, candidate, polarity):
+                    found[polarity] = candidate
+                    break
+                rejected.append(f"{net}: {candidate} agrees on seed {SEED} only")
+        if found:
+            options[net] = found
+            polarity = 0 if 0 in found else 1
+            cuts[net] = (found[polarity], polarity)
             return
         driver = revision_drivers.get(net)
         if driver is None:
@@ -165,8 +193,8 @@ def main():
         bit = width - 1 - position
         value = revision_run.value[net]
         same, inverted = base_match(value)
-        members = {name: 0 for name in same}
-        members.update({name: 1 for name in inverted})
+        members = {name: 0 for name in same if agrees(net, name, 0)}
+        members.update({name: 1 for name in inverted if agrees(net, name, 1)})
         roots = []
         for name, polarity in members.items():
             inst, pin = drivers[name]
@@ -188,118 +216,174 @@ def main():
     inverted_outputs = sorted({bit for _, polarity, bit, _ in rewire if polarity})
 
     # WRAPPER
-    port_of = {}
-    for net, (base_net, polarity) in sorted(cuts.items(), key=lambda item: item[1][0]):
-        port_of.setdefault(base_net, f"cut_{len(port_of)}")
+    def write(cuts, folder):
+        folder.mkdir(parents=True, exist_ok=True)
+        port_of = {}
+        for net, (base_net, polarity) in sorted(cuts.items(), key=lambda item: item[1][0]):
+            port_of.setdefault(base_net, f"cut_{len(port_of)}")
 
-    def wire(net):
-        if net in ("1'b0", "1'b1"):
-            return net
-        return "carried_" + re.sub(r"[^A-Za-z0-9_]", "_", net)
+        def wire(net):
+            if net in ("1'b0", "1'b1"):
+                return net
+            return "carried_" + re.sub(r"[^A-Za-z0-9_]", "_", net)
 
-    def source(net):
-        if net in ("1'b0", "1'b1"):
-            return net
-        if net in cuts:
-            base_net, polarity = cuts[net]
-            return ("~" if polarity else "") + port_of[base_net]
-        return wire(net)
+        def source(net):
+            if net in ("1'b0", "1'b1"):
+                return net
+            if net in cuts:
+                base_net, polarity = cuts[net]
+                return ("~" if polarity else "") + port_of[base_net]
+            return wire(net)
 
-    lines = ["module snoop_priority_carry ("]
-    ports = ["  input  logic clk"]
-    for base_net, port in port_of.items():
-        ports.append(f"  input  logic {port}")
-    ports.append(f"  output logic [{width - 1}:0] {arguments.output}_out")
-    lines.append(",\n".join(ports))
-    lines.append(");")
-    lines.append("")
-    declared = set()
-    for inst in carried:
-        inputs, outputs = functions[inst.cell]
-        for pin in outputs:
-            net = inst.pins[pin][0]
-            if wire(net) not in declared:
-                lines.append(f"  logic {wire(net)};")
-                declared.add(wire(net))
-    lines.append("")
-    lines.append(f"  logic [{width - 1}:0] {arguments.output};")
-    lines.append("")
-    lines.append("  // CARRIED GATES")
-    # Written as logic, so that synthesis can fold the inverted base nets into them
-    for inst in carried:
-        inputs, outputs = functions[inst.cell]
-        for pin, expression in outputs.items():
-            if pin not in inst.pins:
-                continue
-            for input_pin in inputs:
-                expression = re.sub(rf"\b{input_pin}\b", f"({source(inst.pins[input_pin][0])})", expression)
-            expression = expression.replace("ONES", "1'b1")
-            lines.append(f"  assign {wire(inst.pins[pin][0])} = {expression};  // {inst.cell} {inst.name}")
-    lines.append("")
-    lines.append("  // KEPT MODULE")
-    lines.append(f"  {arguments.module} u_snoop_priority (")
-    connections = ["    .clk (clk)"]
-    for spec in arguments.rtl_ports.split(","):
-        name, bits, direction = spec.split(":")
-        bits = int(bits)
-        if name == "clk":
-            continue
-        if direction == "output":
-            connections.append(f"    .{name} ({arguments.output})")
-            continue
-        kept_nets = instance.pins.get(name)
-        kept_width = len(kept_nets) if kept_nets else 0
-        values = []
-        for bit in reversed(range(bits)):
-            port_bit = f"{name}[{bit}]" if bits > 1 else name
-            if kept_nets is not None and kept_width == bits:
-                values.append(source(kept_nets[kept_width - 1 - bit]))
-            elif port_bit in instance.pins:
-                values.append(source(instance.pins[port_bit][0]))
-            else:
-                # the revision's synthesis dropped this input, so nothing depends on it
-                values.append("1'b0")
-        connections.append(f"    .{name} ({{{', '.join(values)}}})" if bits > 1 else f"    .{name} ({values[0]})")
-    lines.append(",\n".join(connections))
-    lines.append("  );")
-    # Each bit leaves in the polarity of the base net whose loads it takes
-    polarity_mask = sum(1 << bit for bit in inverted_outputs)
-    lines.append("")
-    lines.append(f"  assign {arguments.output}_out = {arguments.output} ^ {width}'h{polarity_mask:0{(width + 3) // 4}x};")
-    lines.append("")
-    lines.append("endmodule")
-    (out / "wrapper.sv").write_text("// Generated by eco/carry.py; do not edit.\n" + "\n".join(lines) + "\n")
-
-    # CONSTRAINTS
-    # Arrivals in the routed base at the slow corner, counted from the clock at the registers: the
-    # base request and the starvation flag come about 520 ps into the cycle and leave about 150 ps
-    # of slack, and every other input comes from a register. The output may take 60 ps after the
-    # late inputs, so that the override stage keeps most of its reserve.
-    late = {cuts[net][0] for net in lower_nets if net in cuts}
-    late |= {cuts[net][0] for net in instance.pins.get("starve_any", []) if net in cuts}
-    with open(out / "wrapper.sdc", "w") as stream:
-        stream.write("create_clock -name clk -period 1111 [get_ports clk]\n")
-        stream.write("set_input_delay 120 -clock clk [delete_from_list [all_inputs] [get_ports clk]]\n")
-        for base_net in sorted(late):
-            stream.write(f"set_input_delay 520 -clock clk [get_ports {port_of[base_net]}]\n")
-        stream.write("set_output_delay 531 -clock clk [all_outputs]\n")
-
-    with open(out / "cuts.tsv", "w") as stream:
+        lines = ["module snoop_priority_carry ("]
+        ports = ["  input  logic clk"]
         for base_net, port in port_of.items():
-            stream.write(f"{port}\t{base_net}\n")
-    with open(out / "rewire.tsv", "w") as stream:
-        for name, polarity, bit, count in rewire:
-            output = f"{arguments.output}_out[{bit}]"
-            stream.write(f"{name}\t{output}\t{count}\n")
+            ports.append(f"  input  logic {port}")
+        ports.append(f"  output logic [{width - 1}:0] {arguments.output}_out")
+        lines.append(",\n".join(ports))
+        lines.append(");")
+        lines.append("")
+        declared = set()
+        for inst in carried:
+            inputs, outputs = functions[inst.cell]
+            for pin in outputs:
+                net = inst.pins[pin][0]
+                if wire(net) not in declared:
+                    lines.append(f"  logic {wire(net)};")
+                    declared.add(wire(net))
+        lines.append("")
+        lines.append(f"  logic [{width - 1}:0] {arguments.output};")
+        lines.append("")
+        lines.append("  // CARRIED GATES")
+        # Written as logic, so that synthesis can fold the inverted base nets into them
+        for inst in carried:
+            inputs, outputs = functions[inst.cell]
+            for pin, expression in outputs.items():
+                if pin not in inst.pins:
+                    continue
+                for input_pin in inputs:
+                    expression = re.sub(rf"\b{input_pin}\b", f"({source(inst.pins[input_pin][0])})", expression)
+                expression = expression.replace("ONES", "1'b1")
+                lines.append(f"  assign {wire(inst.pins[pin][0])} = {expression};  // {inst.cell} {inst.name}")
+        lines.append("")
+        lines.append("  // KEPT MODULE")
+        lines.append(f"  {arguments.module} u_snoop_priority (")
+        connections = ["    .clk (clk)"]
+        for spec in arguments.rtl_ports.split(","):
+            name, bits, direction = spec.split(":")
+            bits = int(bits)
+            if name == "clk":
+                continue
+            if direction == "output":
+                connections.append(f"    .{name} ({arguments.output})")
+                continue
+            kept_nets = instance.pins.get(name)
+            kept_width = len(kept_nets) if kept_nets else 0
+            values = []
+            for bit in reversed(range(bits)):
+                port_bit = f"{name}[{bit}]" if bits > 1 else name
+                if kept_nets is not None and kept_width == bits:
+                    values.append(source(kept_nets[kept_width - 1 - bit]))
+                elif port_bit in instance.pins:
+                    values.append(source(instance.pins[port_bit][0]))
+                else:
+                    # the revision's synthesis dropped this input, so nothing depends on it
+                    values.append("1'b0")
+            connections.append(f"    .{name} ({{{', '.join(values)}}})" if bits > 1 else f"    .{name} ({values[0]})")
+        lines.append(",\n".join(connections))
+        lines.append("  );")
+        # Each bit leaves in the polarity of the base net whose loads it takes
+        polarity_mask = sum(1 << bit for bit in inverted_outputs)
+        lines.append("")
+        lines.append(f"  assign {arguments.output}_out = {arguments.output} ^ {width}'h{polarity_mask:0{(width + 3) // 4}x};")
+        lines.append("")
+        lines.append("endmodule")
+        (folder / "wrapper.sv").write_text("// Generated by eco/carry.py; do not edit.\n" + "\n".join(lines) + "\n")
+
+        # CONSTRAINTS
+        # Arrivals in the routed base at the slow corner, counted from the clock at the registers: the
+        # base request and the starvation flag come about 520 ps into the cycle and leave about 150 ps
+        # of slack, and every other input comes from a register. The output may take 60 ps after the
+        # late inputs, so that the override stage keeps most of its reserve.
+        late = {cuts[net][0] for net in lower_nets if net in cuts}
+        late |= {cuts[net][0] for net in instance.pins.get("starve_any", []) if net in cuts}
+        with open(folder / "wrapper.sdc", "w") as stream:
+            stream.write("create_clock -name clk -period 1111 [get_ports clk]\n")
+            stream.write("set_input_delay 120 -clock clk [delete_from_list [all_inputs] [get_ports clk]]\n")
+            for base_net in sorted(late):
+                stream.write(f"set_input_delay 520 -clock clk [get_ports {port_of[base_net]}]\n")
+            stream.write("set_output_delay 531 -clock clk [all_outputs]\n")
+
+        with open(folder / "cuts.tsv", "w") as stream:
+            for base_net, port in port_of.items():
+                stream.write(f"{port}\t{base_net}\n")
+        with open(folder / "rewire.tsv", "w") as stream:
+            for name, polarity, bit, count in rewire:
+                output = f"{arguments.output}_out[{bit}]"
+                stream.write(f"{name}\t{output}\t{count}\n")
+
+        return port_of
+
+    # POLARITY
+    # Where a base net exists in both polarities, the wrapper can read either. Each module input
+    # starts with the net of its own polarity, and each port in turn is tried with the other,
+    # kept where synthesis then needs fewer cells.
+    group_of = {}
+    for pin, nets in module_inputs.items():
+        for net in nets:
+            group_of.setdefault(net, pin)
+    groups = sorted({group_of[net] for net in options if len(options[net]) == 2 and group_of.get(net) != arguments.lower})
+
+    def choose(inverted_groups):
+        chosen = dict(cuts)
+        for net, found in options.items():
+            if net in lower_nets:
+                continue
+            polarity = 1 if group_of.get(net) in inverted_groups else 0
+            if polarity not in found:
+                polarity = 1 - polarity
+            chosen[net] = (found[polarity], polarity)
+        return chosen
+
+    def cells(folder):
+        usage = (folder / "synth" / "cell_usage.txt").read_text()
+        found = re.search(r"^\s*(\d+)\s+[\d.]+\s+cells$", usage, re.M)
+        if not found:
+            raise SystemExit(f"no cell count in {folder}/synth/cell_usage.txt")
+        return int(found.group(1))
+
+    inverted_groups = set()
+    trials = []
+    if arguments.synthesize:
+        def trial(groups_now, name):
+            folder = out / "trials" / name
+            write(choose(groups_now), folder)
+            command = arguments.synthesize.format(out=folder / "synth", sdc=folder / "wrapper.sdc", wrapper=folder / "wrapper.sv")
+            with open(folder / "synth.log", "w") as stream:
+                if subprocess.run(command, shell=True, stdout=stream, stderr=subprocess.STDOUT).returncode:
+                    raise SystemExit(f"synthesis of trial {name} failed, see {folder}/synth.log")
+            return cells(folder)
+        best = trial(inverted_groups, "start")
+        trials.append(f"start: {best} cells")
+        for group in groups:
+            count = trial(inverted_groups | {group}, group)
+            trials.append(f"{group} inverted: {count} cells")
+            if count < best:
+                best = count
+                inverted_groups.add(group)
+        trials.append(f"chosen: {', '.join(sorted(inverted_groups)) or 'none'} inverted, {best} cells")
+    cuts = choose(inverted_groups)
+    port_of = write(cuts, out)
 
     summary = [
-        f"patterns {PATTERNS}, seed {SEED}",
+        f"patterns {PATTERNS}, seed {SEED}, cuts checked on seeds {', '.join(map(str, CHECK_SEEDS))}",
+        f"candidates rejected on the check seeds: {len(rejected)}",
         f"module inputs matched: {sum(1 for v in cuts.values() if v)} nets to {len(port_of)} base nets, "
         f"{sum(1 for v in cuts.values() if v and v[1])} of them inverted",
         f"gates carried from the revision: {len(carried)} ({dict(Counter(inst.cell for inst in carried))})",
         f"request nets moved: {len(rewire)} roots, {sum(c for *_, c in rewire)} loads, "
         f"{len(inverted_outputs)} bits also needed inverted",
-    ] + log
+    ] + trials + log + rejected
     (out / "carry.txt").write_text("\n".join(summary) + "\n")
     print("\n".join(summary[:4]))
 

@@ -19,6 +19,10 @@ set db [ord::get_db]
 set base_instances [llength [$block getInsts]]
 remove_fillers
 set placed_instances [llength [$block getInsts]]
+set base_names {}
+foreach inst [$block getInsts] {
+  dict set base_names [$inst getName] 1
+}
 puts "eco: base $base_instances instances, $placed_instances without fillers"
 
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
@@ -34,6 +38,7 @@ proc net_of {spec} {
     if {$net eq "NULL"} {
       error "base net $name not found"
     }
+    dict set ::cut_nets $name 1
     return $net
   }
   if {$kind ne "new"} {
@@ -48,6 +53,7 @@ proc net_of {spec} {
   return $net
 }
 set eco_nets {}
+set cut_nets {}
 
 # REWIRING
 # Every load of a base request net moves to the output that replaces it. Buffers and inverters
@@ -234,9 +240,7 @@ foreach inst $new_flops {
   puts "eco: [$inst getName] on clock leaf [$clock_net getName] of [$neighbour getName]"
 }
 
-# SCAN CHAIN
-# The new flops go, in order of their x, into the chain of the nearest chain flop that has a
-# successor, right behind it, so that the chain's parity and every other position's order stay.
+# SCAN CHAINS
 set chain_of {}
 set chains {}
 set channel [open $base_dir/scan_chains.txt]
@@ -257,48 +261,80 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-set centre_x 0
-set centre_y 0
-foreach inst $new_flops {
-  lassign [centre $inst] x y
-  incr centre_x $x
-  incr centre_y $y
-}
-set probe [lindex $new_flops 0]
-set candidates {}
-foreach inst $leaf_flops {
-  set name [$inst getName]
-  if {![dict exists $chain_of $name]} {
-    continue
-  }
-  lassign [dict get $chain_of $name] chain position
-  lassign [dict get $chains $chain] clock flops
-  if {$clock eq "clk_core" && $position < [llength $flops] - 1} {
-    lappend candidates $inst
-  }
-}
-set anchor [nearest $probe $candidates]
-lassign [dict get $chain_of [$anchor getName]] chain position
-lassign [dict get $chains $chain] clock flops
-set successor [$block findInst [lindex $flops [expr {$position + 1}]]]
-set shift_net [[$anchor findITerm QN] getNet]
-if {[[$successor findITerm SI] getNet] ne $shift_net} {
-  error "chain $chain: [$successor getName] does not shift from [$anchor getName]"
+# Each new flop goes into a shortest chain of clk_core, so that the chains stay within one flop of
+# each other, right behind the nearest flop of that chain that has a successor. A chain's parity
+# then follows its new length.
+set inst_by_name {}
+foreach inst [$block getInsts] {
+  dict set inst_by_name [string map {\\ {}} [$inst getName]] $inst
 }
 set ordered [lsort -command {apply {{a b} {
   expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}
 }}} $new_flops]
+set insertions {}
 foreach inst $ordered {
+  set shortest {}
+  dict for {chain entry} $chains {
+    lassign $entry clock flops
+    if {$clock ne "clk_core"} {
+      continue
+    }
+    if {$shortest eq {} || [llength $flops] < $shortest} {
+      set shortest [llength $flops]
+    }
+  }
+  set candidates {}
+  dict for {chain entry} $chains {
+    lassign $entry clock flops
+    if {$clock ne "clk_core" || [llength $flops] != $shortest} {
+      continue
+    }
+    foreach name [lrange $flops 0 end-1] {
+      if {![dict exists $inst_by_name $name]} {
+        error "chain $chain: flop $name not found"
+      }
+      lappend candidates [dict get $inst_by_name $name]
+    }
+  }
+  set anchor [nearest $inst $candidates]
+  set anchor_name [string map {\\ {}} [$anchor getName]]
+  set chain {}
+  dict for {number entry} $chains {
+    set position [lsearch -exact [lindex $entry 1] $anchor_name]
+    if {$position >= 0} {
+      set chain $number
+      break
+    }
+  }
+  lassign [dict get $chains $chain] clock flops
+  set successor [dict get $inst_by_name [lindex $flops [expr {$position + 1}]]]
+
+  # Hold repair may have put delay cells on the link, so the new flop takes the net at the
+  # successor's SI, once that is traced back through buffers to the anchor's QN.
+  set shift_net [[$successor findITerm SI] getNet]
+  set net $shift_net
+  while {$net ne [[$anchor findITerm QN] getNet]} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      error "chain $chain: [$successor getName] does not shift from [$anchor getName]"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
   [$inst findITerm SI] connect $shift_net
+  [$successor findITerm SI] disconnect
+  [$successor findITerm SI] connect [[$inst findITerm QN] getNet]
   dict set touched [$shift_net getName] 1
-  set shift_net [[$inst findITerm QN] getNet]
+  dict set touched [[[$inst findITerm QN] getNet] getName] 1
+  set name [string map {\\ {}} [$inst getName]]
+  dict set inst_by_name $name $inst
+  dict set chains $chain [list $clock [linsert $flops [expr {$position + 1}] $name]]
+  lappend insertions "$name into chain $chain behind $anchor_name"
 }
-[$successor findITerm SI] disconnect
-[$successor findITerm SI] connect $shift_net
-dict set touched [$shift_net getName] 1
-set anchor_chain $chain
-set names [lmap inst $ordered {string map {\\ {}} [$inst getName]}]
-dict set chains $chain [list $clock [linsert $flops [expr {$position + 1}] {*}$names]]
 
 file mkdir $pnr_dir
 set channel [open $pnr_dir/scan_chains.txt w]
@@ -318,7 +354,9 @@ foreach chain [lsort -integer [dict keys $chains]] {
   }
 }
 close $channel
-puts "eco: chain $anchor_chain takes [llength $new_flops] flops behind [$anchor getName]"
+foreach line $insertions {
+  puts "eco: scan: $line"
+}
 
 # LEGALIZATION AND REPAIR
 # Base cells are locked and base cells and nets untouchable, so that only the new cells move and
@@ -353,13 +391,22 @@ set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 unset_dont_touch [get_cells $new_names]
 unset_dont_touch [get_nets $new_nets]
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
+
+# Base nets that the new cells read may be buffered, since their new loads can push a slew that
+# the base left close to its limit over it. The margin covers what routing adds to the estimate.
+unset_dont_touch [get_nets [dict keys $cut_nets]]
+repair_design -slew_margin $eco_slew_margin
+# Sizing comes first, since every buffer counts against the change's budget of added cells.
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization -skip_buffering
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0 -max_utilization $max_utilization
+}
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 set repair_cells [expr {[llength [$block getInsts]] - $before_repair}]
+set new_cells {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "LOCKED" && ![dict exists $new_cells $inst] && ![[$inst getMaster] isBlock]} {
+  if {![dict exists $base_names [$inst getName]]} {
     dict set new_cells $inst 1
   }
 }

@@ -15,10 +15,12 @@ $(ECO_NETLIST): build/stamps/eco-synth
 
 # CARRY
 # The kept module's inputs are matched with base nets of the same function, and the module is
-# synthesized again over those nets, so that it reads them in the polarity that the base has.
+# synthesized again over those nets, in the polarity that gives the fewest cells.
 ECO_CARRY_DIR = $(ECO_DIR)/carry
 ECO_MODULE_PORTS = clk:1:input,rst:1:input,snoop_hit:1:input,snoop_match:19:input,rec_snooped:1:input,rec_entry:5:input,cand_valid:16:input,cand_class:32:input,cand_idx:80:input,cand_first:16:input,req_pool:7:input,req_lower:16:input,starve_any:1:input,req:16:output
-ECO_CARRY_COMMAND = python3 eco/carry.py $(PNR_DIR)/final.v $(ECO_NETLIST) --out $(ECO_CARRY_DIR) --rtl-ports $(ECO_MODULE_PORTS)
+ECO_WRAPPER_SYNTH = $(SYNTH) tools/eco_carry_synth.tcl {out} {sdc} {wrapper} $(ECO_DIR)/rtl/snoop_priority.sv
+ECO_CARRY_COMMAND = python3 eco/carry.py $(PNR_DIR)/final.v $(ECO_NETLIST) --out $(ECO_CARRY_DIR) \
+  --rtl-ports $(ECO_MODULE_PORTS) --synthesize '$(ECO_WRAPPER_SYNTH)'
 ECO_WRAPPER_COMMAND = $(SYNTH) tools/eco_carry_synth.tcl $(ECO_CARRY_DIR)/synth $(ECO_CARRY_DIR)/wrapper.sdc \
   $(ECO_CARRY_DIR)/wrapper.sv $(ECO_DIR)/rtl/snoop_priority.sv
 ECO_EDITS_COMMAND = python3 eco/edits.py $(ECO_CARRY_DIR)/synth/snoop_priority_carry.v $(ECO_CARRY_DIR) \
@@ -73,7 +75,7 @@ $(ECO_PNR_DIR)/final.gds: flow/gds.py $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/fi
 	  -rd out=$@ -r flow/gds.py > $(ECO_PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_PNR_DIR)/logs/gds.log; rm -f $@; exit 1; }
 	@tail -n 1 $(ECO_PNR_DIR)/logs/gds.log
 
-.PHONY: eco-synth eco-carry eco-insert eco-route eco-finish eco-gds eco-checks
+.PHONY: eco-synth eco-carry eco-insert eco-route eco-finish eco-gds eco-checks eco-loop-report
 eco-synth: $(ECO_NETLIST)
 eco-carry: $(ECO_CARRY_DIR)/edits.tcl
 eco-insert: $(ECO_PNR_DIR)/global_route.odb
@@ -82,12 +84,31 @@ eco-finish: $(ECO_PNR_DIR)/final.odb
 eco-gds: $(ECO_PNR_DIR)/final.gds
 
 # OWN CHECKS ON THE REVISION
-# Floorplan rules on the revision's layout (macros, pins and rows as in the base), and the scan
-# flush, four-state reset and SLVT share on its final netlist with its own chain file
-eco-checks: $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v $(ECO_PNR_DIR)/scan_chains.txt
-	$(MAKE) check-floorplan PNR_DIR=$(ECO_PNR_DIR) CHECK_STAGE=final
+# Floorplan rules on the revision's layout, the scan flush, four-state reset and SLVT share on its
+# final netlist with its own chain file, and macros, pins, outline and power grid as in the base,
+# with a spoiled copy that must fail
+# The floorplan check runs on its own here, since a sub-make with another PNR_DIR would take the
+# revision's layout for the base.
+eco-checks: $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v $(ECO_PNR_DIR)/scan_chains.txt scripts/check_floorplan.tcl
+	@PNR_DIR=$(ECO_PNR_DIR) CHECK_DEF=$(ECO_PNR_DIR)/final.def $(OPENROAD) -no_init -exit \
+	  scripts/check_floorplan.tcl > $(ECO_PNR_DIR)/logs/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E "^(pass|FAIL|floorplan check)" $(ECO_PNR_DIR)/logs/check_floorplan.log; \
+	  grep -q "^floorplan check: 0 failures" $(ECO_PNR_DIR)/logs/check_floorplan.log && [ $$status -eq 0 ]
 	$(MAKE) check-scan check-reset-netlist check-slvt CHECK_NETLIST=$(ECO_PNR_DIR)/final.v \
 	  CHECK_CHAINS=$(ECO_PNR_DIR)/scan_chains.txt
+	python3 eco/check_unchanged.py $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def
+	@python3 tests/cases/eco_macro_moved.py $(ECO_PNR_DIR)/final.def $(CASES_DIR)/eco_macro_moved
+	$(call expect_failure,eco_macro_moved,python3 eco/check_unchanged.py $(PNR_DIR)/final.def \
+	  $(CASES_DIR)/eco_macro_moved/final.def,^FAIL macros)
 
 SIGNOFF_BUILD += $(ECO_PNR_DIR)/final.gds eco-checks
 SIGNOFF_CONFIGS += signoff/$(TOP)_eco.toml
+
+# OVERRIDE STAGE ON THE REVISION
+# The base's report on the revision's routed layout. Groups below the 110 ps reserve show what
+# the change used of it; sign-off judges the slack itself.
+eco-loop-report: $(ECO_PNR_DIR)/route.odb flow/loop_report.tcl
+	@PNR_DIR=$(ECO_PNR_DIR) SDC=$(PNR_SDC) LOOP_STAGE=route LOOP_PARASITICS=extracted \
+	  LOOP_REPORT=$(ECO_PNR_DIR)/reports/loop_slack_route.rpt $(PNR) -exit flow/loop_report.tcl \
+	  > $(ECO_PNR_DIR)/logs/loop_report_route.log 2>&1 || { tail -n 30 $(ECO_PNR_DIR)/logs/loop_report_route.log; exit 1; }
+	@cat $(ECO_PNR_DIR)/reports/loop_slack_route.rpt

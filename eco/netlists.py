@@ -224,31 +224,45 @@ class Simulation:
         self.value = {}
         self.compiled = {}
         self.output_pins = {}
+        self.flip_cache = {}
 
     def word(self, key):
         generator = random.Random(f"{self.seed}:{key}")
         return generator.getrandbits(self.width)
 
     def variable(self, key):
-        """A quarter of the patterns are random bits. In the others a word takes its value, pattern by
-        pattern, from one of four shared words, of random bits in half of the patterns and of equal
-        bits in the last quarter. Wide compares of registers, ports and macro outputs, also of fields
-        at different bit offsets, then come out true often instead of never."""
+        """The patterns come in four quarters. In the first every bit is random. In the others a word
+        takes its value, pattern by pattern, from one of four shared words: of random bits, of
+        equal bits, and of random bits with one bit of the word turned over. Compares of registers,
+        ports and macro outputs then come out true often instead of never, also between fields at
+        other bit offsets, and compares that leave out a bit differ from full ones."""
         key = re.sub(r"\$_.*$", "", key)
         bit = re.search(r"\[(\d+)\]$", key)
         if not bit:
             return self.word(key)
-        base, index = key[:bit.start()], bit.group(1)
+        base, index = key[:bit.start()], int(bit.group(1))
         quarter = self.width // 4
-        random_part = (1 << quarter) - 1
-        equal_part = self.mask ^ ((1 << (3 * quarter)) - 1)
-        pooled_part = self.mask & ~random_part & ~equal_part
+        parts = [((1 << quarter) - 1) << (n * quarter) for n in range(4)]
+        parts[3] = self.mask & ~(parts[0] | parts[1] | parts[2])
         low, high = self.word("choice0:" + base), self.word("choice1:" + base)
-        value = self.word(key) & random_part
+        value = self.word(key) & parts[0]
         for pool, select in enumerate((~low & ~high, low & ~high, ~low & high, low & high)):
-            value |= select & pooled_part & self.word(f"pool{pool}:{index}")
-            value |= select & equal_part & self.word(f"pool{pool}")
-        return value & self.mask
+            value |= select & parts[1] & self.word(f"pool{pool}:{index}")
+            value |= select & parts[2] & self.word(f"pool{pool}")
+            value |= select & parts[3] & self.word(f"pool{pool}:{index}")
+        return (value ^ (self.flips(base).get(index, 0) & parts[3])) & self.mask
+
+    def flips(self, base):
+        """For each bit of a word, the patterns of the last quarter in which it is turned over."""
+        if base not in self.flip_cache:
+            generator = random.Random(f"{self.seed}:flip:{base}")
+            masks = {}
+            start = 3 * (self.width // 4)
+            for pattern in range(start, self.width):
+                index = generator.randrange(64)
+                masks[index] = masks.get(index, 0) | (1 << pattern)
+            self.flip_cache[base] = masks
+        return self.flip_cache[base]
 
     def run(self, instances, inputs, assigns, state_name=lambda inst: inst.name):
         value = self.value

@@ -133,14 +133,17 @@ The sticky status bits keep their meaning.
 Logic and timing
 ================
 
-``merge_window`` encodes the snoop compare (one-hot over the entries) and the record's match into the 5-bit entry index, in the cycle of the compare.
-``grant_arbiter`` holds the two registers and compares them with the 16 candidates' ``idx``.
+The rule is a module of its own, ``snoop_priority``, inside ``grant_arbiter``.
+It takes the merge window's snoop compare (one-hot over the entries), the record's match and the record's entry, and encodes them into the 5-bit entry index in the cycle of the compare.
+It holds the two registers and compares the entry with the 16 candidates' ``idx``.
 A find-first over the qualifying heads gives the lowest-numbered one.
 
 All of this comes from registers, so it runs beside the eligibility logic and not behind it.
-On the late path from eligibility to the age matrix the revision adds one 2:1 select per engine, between the priority vector and ``elig``, and its select (armed, a qualifying head and a free request credit) also comes from registers.
-The starvation select stays last, as in the base.
-Every path through the override stage must still close with the reserve in the specification's Grant loop reserve, which is checked after placement.
+The module reads the base's request after the starvation level and replaces it, bit by bit, where the priority wins and no eligible engine starves.
+This is the same order of levels as above, because a starving engine's request is the starvation level's whole output, and without one that output is ``elig``.
+On the late path from eligibility to the age matrix the revision thus adds one select per engine, whose late inputs are the base request and the starvation flag.
+The module is kept whole in the revision's synthesis, so that the ECO can carry exactly its cells into the routed base (see the ECO record in the runs).
+Every path through the override stage must still close with the reserve in the specification's Grant loop reserve.
 
 
 Verification
