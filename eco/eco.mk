@@ -3,7 +3,7 @@
 # fails when the patch adds more standard cells than the revision may.
 ECO_DIR = build/eco
 ECO_PATCH = eco/snoop_priority.patch
-ECO_RTL = $(RTL:rtl/%=$(ECO_DIR)/rtl/%)
+ECO_RTL = $(patsubst $(ECO_DIR)/rtl/grant_arbiter.sv,$(ECO_DIR)/rtl/snoop_priority.sv $(ECO_DIR)/rtl/grant_arbiter.sv,$(RTL:rtl/%=$(ECO_DIR)/rtl/%))
 ECO_BASE = $(ECO_DIR)/synth_base
 ECO_PATCHED = $(ECO_DIR)/synth_patched
 ECO_CELL_LIMIT ?= 240
@@ -39,7 +39,7 @@ $(ECO_PATCHED)/cell_counts.txt: build/stamps/eco-synth-patched | $(ECO_BASE)/cel
 	@mkdir -p $(@D)
 	$(SYNTH) tools/synth.tcl $(@D) constraints/func.sdc $(ECO_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 
-# CELLS ADDED
+# TRIAL COUNT
 # Rows are matched by their label, and a row missing from either report fails the trial.
 ECO_ROWS = standard cells less buffers and ties|standard cells|flip-flops|buffers
 
@@ -58,3 +58,14 @@ eco-trial: $(ECO_BASE)/cell_counts.txt $(ECO_PATCHED)/cell_counts.txt
 	    if (added > limit) { printf "the patch adds %d standard cells, over the limit of %d\n", added, limit; exit 1 } \
 	    printf "the patch adds %d standard cells, within the limit of %d\n", added, limit \
 	  }' $^ > $(ECO_DIR)/trial.txt; status=$$?; cat $(ECO_DIR)/trial.txt; exit $$status
+
+include eco/bench.mk
+include eco/layout.mk
+
+# REVISION'S BENCH IN CI
+# The revision's lock, design and bench checks on its patched RTL and bench
+ECO_CI_CHECKS ?= lock,design,bench
+
+.PHONY: bench-eco
+bench-eco: eco-rtl eco-tb
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only $(ECO_CI_CHECKS) --out build/signoff/eco_bench_ci
