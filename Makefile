@@ -120,7 +120,7 @@ CI_LAYOUT ?=
 CI_NETLIST ?= $(SYNTH_NETLIST)
 CI_DEF ?= $(SYNTH_NETLIST)
 
-ci: bench $(CI_LAYOUT)
+ci: bench bench-eco regress-ci $(CI_LAYOUT)
 	$(MAKE) equiv early EQUIV_NETLIST=$(CI_NETLIST) EARLY_INPUT=$(CI_DEF)
 
 # SIGN-OFF
@@ -138,3 +138,6 @@ SIGNOFF_FLAGS ?= -j 8
 
 signoff: $(SIGNOFF_BUILD)
 	status=0; for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run $$config $(SIGNOFF_FLAGS) || status=1; done; exit $$status
+
+# GRANT-TRACE REGRESSION
+include tb/regress.mk
