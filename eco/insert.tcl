@@ -30,11 +30,20 @@ global_route -start_incremental
 
 source $edits_file
 
+# Names of the database escape their brackets, as the base's netlist reader left them, so that the
+# DEF and the parasitics name a new object as they name the base's.
+proc escaped {name} {
+  return [string map {\[ \\\[ \] \\\]} $name]
+}
+
 proc net_of {spec} {
   global block eco_nets
   lassign $spec kind name
   if {$kind eq "base"} {
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [escaped $name]]
+    }
     if {$net eq "NULL"} {
       error "base net $name not found"
     }
@@ -44,6 +53,7 @@ proc net_of {spec} {
   if {$kind ne "new"} {
     error "no net for $spec"
   }
+  set name [escaped $name]
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $name]
@@ -118,6 +128,7 @@ foreach item $eco_cells {
   if {$master eq "NULL"} {
     error "no master $master_name"
   }
+  set name [escaped $name]
   if {[$block findInst $name] ne "NULL"} {
     error "instance $name exists in the base"
   }
