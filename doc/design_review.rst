@@ -66,12 +66,12 @@ Plan review
      - Finding the heads that read a snooped line from D-bit vectors costs about 190 cells, so the late change needs about 300 cells at 24 entries and 340 at 32
      - serious
      - Each head carries the 5-bit index of its matching entry, and the override stage has room for a second level
-     - Trial synthesis (``make eco-trial``). The whole netlist cannot resolve the change (453 cells fewer than the base, with about 300 cells of seed noise), and the arbiter synthesized alone grew by 209, 239 and 268 cells over three seeds. At the limit, so still open
+     - Trial synthesis (``make eco-trial``) could not resolve the change: the whole netlist came out 453 cells smaller than the base, with about 300 cells of seed noise, and the arbiter synthesized alone grew by 209, 239 and 268 cells over three seeds. The ECO on the routed base decides (run eco-8): 274 cells added with repair, against the limit of 300, using the heads' 5-bit index
    * - DR-10
      - SDFH clock to QN, setup and gated-branch skew at SS leave about 880 ps, not 930. The grant-to-east-edge path had 50 ps of slack, and the late change adds 40 to 80 ps
      - serious
      - The grant is registered beside the arbiter and the D2H request is built in the next cycle (latency 5). Every path through the override stage keeps 110 ps of slack at SS
-     - ``make loop-report-routed`` on route-19 with extracted parasitics: every path through the override stage keeps 138.3 ps or more, and the paths from the grant register 143.4 ps. After placement, before the loop registers were repaired against the reserve, the paths from the grant register had kept only 94.9 ps
+     - ``make loop-report-routed`` on route-19 with extracted parasitics: every path through the override stage keeps 138.3 ps or more, and the paths from the grant register 143.4 ps. After placement, before the loop registers were repaired against the reserve, the paths from the grant register had kept only 94.9 ps. With the late change (``make eco-loop-report``, run eco-8) the worst group keeps 65.7 ps, so the change used at most 80.4 ps of the 110
    * - DR-11
      - A stage added later for timing moves every grant by a cycle, and the model no longer matches
      - minor

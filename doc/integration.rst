@@ -7,6 +7,32 @@ These notes give what the chip must provide around it.
 Its ports and their behaviour are in the Langur-D2H interface specification.
 
 
+Revisions
+=========
+
+Two revisions of the block ship, and the chip takes one of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Revision
+     - Function
+     - Made from
+   * - Base
+     - As the Langur-D2H specification states: the grant goes by starvation, then age order.
+     - The frozen RTL, through the whole layout flow (``build/pnr``).
+   * - Snoop priority
+     - After a host snoop blocks merging on a line, the lowest-numbered engine whose head reads that line wins the next grant, once, ahead of age order (the snoop-priority revision's note).
+     - An ECO on the base's routed database (``build/eco/pnr``): 274 cells added, none moved.
+
+The rule awaits the host vendor's interoperability approval, which is why both revisions exist.
+The two are alike at the ports: the same port list, pin shapes and places, outline, power straps, port budgets, drivers, loads and clocks, so either drops into the same place in the chip.
+They differ only in the order of grants, which shows on the trace port and in the order of D2H requests, and in the scan chains, which the revision's six new flops lengthen by one or two (see Scan).
+Every rule of these notes holds for both.
+
+
+
 Link layer
 ==========
 
@@ -165,7 +191,30 @@ Scan
 
 Both clocks run at 100 MHz in shift.
 The scan flops have inverting outputs, so a chain of odd length returns its input inverted.
-The chain lengths are recorded at RTL freeze, and the longest core chain is about 1,150 flops (estimate).
+Each revision's chain file (``scan_chains.txt`` beside its final layout) gives every chain's flops in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Chain
+     - Base, flops
+     - Snoop priority, flops
+   * - 0
+     - 1,106
+     - 1,108
+   * - 1, 3
+     - 1,106
+     - 1,107
+   * - 2, 4, 6
+     - 1,107
+     - 1,107
+   * - 5
+     - 1,106
+     - 1,108
+   * - 7 (``clk_axil``)
+     - 175
+     - 175
 
 
 Hand-off views

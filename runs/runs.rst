@@ -88,3 +88,113 @@ named in the last column gives the cause and the fix.
      - 0 (54 of 266 windows)
      - 24,497 die
      - ``signoff_first.rst``
+   * - hold-1
+     - fce7f39
+     - diagnosis of the base's hold repair (signoff-2 layout)
+     - +150.5 at SS
+     - 0
+     - +4.3 at FF (model)
+     - none
+     - not rerun
+     - 7,026 hold cells, 484 um2
+     - ``hold_repair.rst``
+   * - handoff-1
+     - a8fa3c0
+     - hand-off views of the base, port check at SS, TT and FF
+     - +144.3 on the hand-off SPEF
+     - 0
+     - +4.3 at FF
+     - none
+     - not rerun
+     - 24,497 die
+     - ``handoff.rst``
+   * - eco-1
+     - f59ef0f
+     - ECO placed, no repair (scratch copy)
+     - -275.3 (placement RC)
+     - not recorded
+     - +9.5
+     - not routed
+     - not routed
+     - 252 cells added
+     - ``eco.rst``
+   * - eco-2
+     - f59ef0f
+     - ECO placed, wrapper with the base's arrivals (scratch copy)
+     - -68.7 (placement RC)
+     - not recorded
+     - +9.5
+     - not routed
+     - not routed
+     - 260 cells added
+     - ``eco.rst``
+   * - eco-3
+     - f59ef0f
+     - ECO repair with the reserve, base not held (scratch copy)
+     - not kept
+     - not kept
+     - not kept
+     - not routed
+     - not routed
+     - 1,009 buffers in the base, rejected
+     - ``eco.rst``
+   * - eco-4
+     - f59ef0f
+     - ECO routed, frozen passed, equivalence failed
+     - +68.6 routed
+     - 0
+     - +4.5 at FF
+     - none
+     - 0
+     - 264 cells added
+     - ``eco.rst``
+   * - eco-5
+     - f59ef0f
+     - ECO routed, over the cell limit
+     - +66.1 routed
+     - 0
+     - +4.5 at FF
+     - none
+     - 0
+     - 304 cells added
+     - ``eco.rst``
+   * - eco-6
+     - f59ef0f
+     - ECO routed, equivalence and floorplan check failed
+     - +32.2 routed
+     - 0
+     - +4.5 at FF
+     - none
+     - 0
+     - 272 cells added
+     - ``eco.rst``
+   * - eco-7
+     - cba40b1
+     - ECO routed, electrical failed (slew)
+     - +63.8 routed
+     - 0
+     - +4.5 at FF
+     - none
+     - 0
+     - 282 cells added
+     - ``eco.rst``
+   * - eco-8
+     - cba40b1
+     - ECO routed, partial sign-off passed
+     - +65.7 routed; sign-off +77.1
+     - 0
+     - +4.5 at FF; sign-off +5.8
+     - none
+     - 0
+     - 274 cells added
+     - ``eco.rst``
+   * - grant-trace-1
+     - cba40b1
+     - 100 random and 10 workload seeds on both revisions' RTL, 3 on netlists
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 287 of 336 runs passed
+     - ``grant_trace.rst``

@@ -1,0 +1,175 @@
+Snoop-priority ECO on the routed base
+=====================================
+
+The revision is made on the signed-off base layout (run signoff-2, commit 9ef0f29) by the stages in
+``eco/layout.mk``. Nothing is placed or routed from scratch: the base's 70,319 placed instances
+(65,038 cells that sign-off counts, with taps and macros besides) keep their places, and only the
+nets whose pins change are routed again. The limits of the revision's note bind: at most 300 cells
+added, repair included, and at most 2% of the base's 65,038 placed instances moved, which is 1,300.
+
+Method
+------
+
+No tool computes a functional patch, so we synthesize the patched RTL with the new module
+``snoop_priority`` kept whole (``tools/eco_synth.tcl``). That netlist is the revision's reference
+for equivalence (``files.synth``). Carrying the fan-in cones of the changed registers, as the usual
+recipe goes, would copy the whole grant update: the request vector feeds the age matrix, the weight
+and starvation counters, both credit pools and the grant register, about 600 registers. We cut
+at the module's border instead, which the RTL draws for this purpose.
+
+* ``eco/carry.py`` simulates the base's routed netlist and the revision's netlist on the same random
+  patterns, with flops, ports and macro outputs as free variables, and matches every input of the
+  kept module with a base net of the same function, in either polarity. Words are drawn so that
+  wide compares come out true often, also between fields at other offsets, and so that a compare
+  that leaves out one bit differs from a full one. Each cut must agree on two more seeds.
+* The snoop hit has no net of its own in the base, so its six OR gates are carried from the
+  revision's netlist. Each bit of the base's request after the starvation level has exactly one root
+  net (a buffer or inverter of another carrier follows it), and that net's loads move to the
+  module's output.
+* The module is synthesized again over the matched nets (``tools/eco_carry_synth.tcl``), so that it
+  reads them in the polarity that the base has. Where a net exists in both polarities, each port
+  of the module is tried in the other one and kept where it needs fewer cells.
+* ``eco/insert.tcl`` reads the routed base, removes the fill, moves the loads, adds the cells at
+  the centre of the pins they connect to and legalizes them with every base cell locked. The six
+  flops become scan flops on the clock leaf of the nearest ungated flop, and each goes into a
+  shortest chain of ``clk_core`` behind its nearest chain flop, so that the chains stay balanced.
+  Repair then sizes the new cells first and buffers only where sizing is not enough, with every
+  base cell and net untouchable but the nets that the new cells read.
+* Incremental global routing gives new guides to the 203 nets whose pins changed, and
+  ``eco/route.tcl`` routes them in detail. Fill, netlist and GDS come from the base's own finishing
+  stage and merge.
+
+Runs
+----
+
+The first runs were made on a scratch copy of the flow while the method settled; each decided one
+step of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells added (repair)
+     - Setup WNS
+     - Hold
+     - Result and what followed
+   * - eco-1
+     - 252 (0)
+     - -275.3 ps (placement)
+     - +9.5 ps
+     - The wrapper was synthesized without constraints, and the priority's find-first and compare
+       sat in series with a weak flop output. The wrapper got the base's arrivals as constraints.
+   * - eco-2
+     - 260 (0)
+     - -68.7 ps (placement)
+     - +9.5 ps
+     - Fanout of 12 on the entry flops, weak inverters. Repair of the new logic was needed.
+   * - eco-3
+     - 260 (1,009)
+     - not kept
+     - not kept
+     - Repair with the 110 ps reserve added to the loop's uncertainty, and base cells marked in the
+       database only, rebuffered and resized the base (1,009 buffers, 882 cells resized). Repair
+       now runs with the timer's own dont-touch on every base cell and net, and without the reserve.
+   * - eco-4
+     - 264 (4)
+     - +68.6 ps routed
+     - +4.5 ps at FF
+     - Frozen check passed (264 added, 0 moved, 498 nets rerouted). Equivalence failed on the six
+       new flops: the reset input had been matched with a clock gate's enable, which differs from
+       the reset only on rare patterns. Cuts are now checked on two more seeds.
+   * - eco-5
+     - 304 (24)
+     - +66.1 ps routed
+     - +4.5 ps at FF
+     - Over the limit of 300: every input now read its own polarity, and the wrapper needed more
+       inverters. The polarity search came in and gave 260 cells before repair.
+   * - eco-6
+     - 272 (12)
+     - +32.2 ps routed
+     - +4.5 ps at FF
+     - Equivalence failed again on the new flops: the snoop compares had been matched with base
+       nets that leave out one address bit. Patterns with one bit turned over now tell them apart.
+       The floorplan check failed too, since all six flops went into chain 5 (1,112 flops against
+       1,106); each flop now goes into a shortest chain.
+   * - eco-7
+     - 282 (22)
+     - +63.8 ps routed
+     - +4.5 ps at FF
+     - Equivalence, RTL match, frozen and slack passed. Electrical failed on seven pins of one base
+       net whose slew the new loads raised to 0.331 ns against 0.32: the nets that the new cells
+       read may now be buffered, with a 10% slew margin.
+   * - eco-8
+     - 274 (14)
+     - +65.7 ps routed
+     - +4.5 ps at FF
+     - Equivalence, RTL match, frozen, electrical and slack passed (sign-off setup +77.1 ps, hold
+       +5.8 ps). In the first whole sign-off, extraction missed 21 nets around the new flops and
+       power stopped on ``armed_entry[4]:SI``: new names held plain brackets, which DEF and SPEF
+       read as bus indices. New names are now escaped as the base's are (eco-9, the same layout).
+
+Override stage
+--------------
+
+``make eco-loop-report`` runs the base's report on the revision's routed layout with its extracted
+parasitics (run eco-8). Every group stays positive, and the change used at most 80.4 ps of the
+110 ps reserve, in the request and data pools, whose paths now pass the new select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint group
+     - Base (route-19)
+     - Revision (eco-8)
+     - Reserve used
+   * - Into the request and data pools
+     - 148.1 ps
+     - 67.7 ps
+     - 80.4 ps
+   * - Into the age matrix
+     - 159.3 ps
+     - 87.3 ps
+     - 72.0 ps
+   * - Into the weight counts
+     - 138.3 ps
+     - 70.4 ps
+     - 67.9 ps
+   * - Into the starvation counts
+     - 148.8 ps
+     - 79.5 ps
+     - 69.3 ps
+   * - Into the grant register
+     - 159.3 ps
+     - 90.5 ps
+     - 68.8 ps
+   * - Into the head pop
+     - 152.3 ps
+     - 80.2 ps
+     - 72.1 ps
+   * - Into the acceptance
+     - 149.6 ps
+     - 79.5 ps
+     - 70.1 ps
+   * - From the grant register
+     - 143.4 ps
+     - 65.7 ps (into ``armed_entry[1]``)
+     - 77.7 ps
+
+The worst setup path at sign-off (+77.1 ps at SS) runs from the response register
+``u_cache_port.rsp_q_id[14]`` through the eligibility logic to the base request at 0.801 ns, then
+through the new select (``eco_193``, OR2x6, the starvation flag's fan-out, and ``eco_208``, AO32,
+together 83 ps) into the credit pools (``u_arbiter.data_pool[3]``). The worst hold path at FF
+(+5.8 ps) is a base path, as in the base.
+
+.. code-block:: text
+
+    0.8010 v rebuffer11580/Y (INVx2_ASAP7_75t_SL)
+    0.8347 v u_arbiter.u_snoop_priority.eco_193/Y (OR2x6_ASAP7_75t_SL)
+    0.8839 v u_arbiter.u_snoop_priority.eco_208/Y (AO32x2_ASAP7_75t_SL)
+    0.9317 v _089922_/Y (AO32x1_ASAP7_75t_L)
+    ...
+    0.0771   slack (MET)
+
+Not checked: hold at the revision's new scan links in shift mode is covered only by sign-off's
+shift-mode timing, and the carried cuts rest on simulation until sign-off's equivalence proves the
+whole netlist.
