@@ -173,3 +173,67 @@ together 83 ps) into the credit pools (``u_arbiter.data_pool[3]``). The worst ho
 Not checked: hold at the revision's new scan links in shift mode is covered only by sign-off's
 shift-mode timing, and the carried cuts rest on simulation until sign-off's equivalence proves the
 whole netlist.
+
+Sign-off
+--------
+
+``make signoff`` at commit c447b92 (run signoff-3) rebuilt both revisions and gave the revision
+SIGNOFF FAIL on three checks, all from the unescaped names of eco-8:
+
+.. code-block:: text
+
+    FAIL  parasitics   0 of 3 items passed
+            fail SS: 21 of 67796 loaded nets have no or partial parasitics (unrouted or open?): _004975_,
+            _006028_, _006737_, clknet_leaf_106_clk_core, clknet_leaf_71_clk_core and 16 more
+    ERROR power        0 of 1 items passed
+            error run: the parasitics do not fit the layout (instance
+            u_arbiter.u_snoop_priority.armed_entry\[4\]$_SDFF_PP0_:SI not found)
+
+With the names escaped (eco-9: the same 274 cells, places and wires), the revision's configuration
+alone gave SIGNOFF PASS (run signoff-4, commit 623e387, with ``--record``):
+
+.. code-block:: text
+
+    PASS  frozen       8 of 8 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  goals        6 of 6 items passed     cells_added 274 (at most 300), cells_moved 0 (at most 1300)
+    figures: setup_slack_ns=0.0771 hold_slack_ns=0.005813 power_mw=46.352 die_area_um2=24497
+    SIGNOFF PASS langur_d2h_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (signoff-3)
+     - Revision (signoff-4)
+   * - Setup at SS, func
+     - +150.5 ps
+     - +77.1 ps
+   * - Hold at FF
+     - +5.8 ps
+     - +5.8 ps
+   * - Static IR drop, VDD and VSS
+     - 1.20%, 1.09%
+     - 1.20%, 1.09%
+   * - Power at TT on the workload
+     - 46.34 mW
+     - 46.35 mW
+   * - Placed cells
+     - 65,038
+     - 65,312
+   * - Wire length
+     - 681,205 um
+     - 686,019 um
+   * - Nets whose routes changed
+     -
+     - 529
+   * - DRC markers judged, router violations
+     - 0, 0
+     - 0, 0
+
+The project's own checks passed on the revision (``make eco-checks``): the floorplan check, the scan
+flush of every chain (chains 0 and 5 have 1,108 flops, the others 1,107, and chain 7 175), the
+four-state reset simulation, the SLVT share (2.6%), and ``eco/check_unchanged.py``, which finds the
+20 macros in the base's places and the pins, outline and power grid unchanged, and fails on a copy
+with one macro moved by 54 nm.

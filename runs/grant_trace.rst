@@ -22,6 +22,10 @@ these (first 16 hex digits of their SHA-256):
    * - ``build/eco/pnr/final.v`` (revision)
      - 35c35e13d94b118d
 
+The whole regression was repeated at commit c447b92, with every file of it committed and the
+revision's layout rebuilt by ``make signoff`` (``make regress REGRESS_JOBS=4``, 15 minutes). Every
+figure in the tables below came out the same.
+
 What we ran
 -----------
 

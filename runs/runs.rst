@@ -198,3 +198,23 @@ named in the last column gives the cause and the fix.
      - not routed
      - 287 of 336 runs passed
      - ``grant_trace.rst``
+   * - signoff-3
+     - c447b92
+     - make signoff, both revisions rebuilt: base SIGNOFF PASS; revision SIGNOFF FAIL (parasitics, power, IR: unescaped new names)
+     - +150.5 at SS (base)
+     - 0
+     - +5.8 at FF (base)
+     - none
+     - 0 (base)
+     - 24,497 die
+     - ``eco.rst``
+   * - signoff-4
+     - 623e387
+     - whole sign-off of the revision's configuration alone (layout of eco-9), SIGNOFF PASS, recorded
+     - +77.1 at SS
+     - 0
+     - +5.8 at FF
+     - none
+     - 0
+     - 24,497 die; 274 cells added, 0 moved
+     - ``eco.rst``

@@ -14,3 +14,18 @@ langur_d2h,setup_slack_ns,0.150543
 langur_d2h,synth_cells,48903
 langur_d2h,timed_endpoints,35910
 langur_d2h,wire_length_um,681205
+langur_d2h_eco,bench_line_requests_mps,900.09
+langur_d2h_eco,bench_request_latency_cycles,5
+langur_d2h_eco,cell_area_um2,8829.44
+langur_d2h_eco,core_area_um2,23145.2
+langur_d2h_eco,die_area_um2,24497
+langur_d2h_eco,excepted_endpoints,8
+langur_d2h_eco,exceptions,4
+langur_d2h_eco,hold_slack_ns,0.005813
+langur_d2h_eco,max_delays_ns,1.111
+langur_d2h_eco,period_ns,1.111
+langur_d2h_eco,power_mw,46.3517
+langur_d2h_eco,setup_slack_ns,0.0771
+langur_d2h_eco,synth_cells,48913
+langur_d2h_eco,timed_endpoints,35934
+langur_d2h_eco,wire_length_um,686019

@@ -12,33 +12,64 @@ flat ASAP7 block at 900 MHz with 20 register-file macros and an AXI4-Lite regist
 The picture is the routed design (run route-19): engine queues in two west columns and a south row,
 the merge window's tag macros near the cache port on the east edge, signals on M2 to M7.
 
+## Revisions
+
+Two revisions ship, alike at the ports, pins, outline and power grid (see
+[doc/integration.rst](doc/integration.rst)):
+
+- **Base**: the frozen RTL (commit 51af1fd) through the whole layout flow, in `build/pnr/`.
+- **Snoop priority**: after a host snoop blocks merging on a line, the lowest-numbered engine whose
+  head reads that line wins the next grant, once, ahead of age order
+  ([eco/snoop_priority.rst](eco/snoop_priority.rst)). It is made as an ECO on the base's routed
+  database by the scripted stages of `eco/layout.mk`, in `build/eco/pnr/`: 274 cells added, none
+  moved, the wires of 203 nets routed again, and 529 nets whose routes changed by sign-off's count
+  ([runs/eco.rst](runs/eco.rst)).
+
 ## Targets and results
 
-Signed off: `make signoff` at commit 9ef0f29 (run signoff-2) rebuilt every stage and gave SIGNOFF PASS,
-with 28 checks passed and the project's own scan flush, four-state reset and SLVT checks passing on the
-final netlist. The RTL is frozen at commit 51af1fd, and the outline is fixed from its measured area.
-Figures from the first whole run (signoff-1) are the same.
+Both revisions are signed off. `make signoff` at commit c447b92 (run signoff-3) rebuilt both
+revisions to GDS, ran the project's own checks on both final netlists and layouts, and gave SIGNOFF
+PASS on the base (28 checks passed) but SIGNOFF FAIL on the revision: new cell and net names held
+plain brackets, which sign-off's extraction read as bus indices (parasitics, power and IR drop). The
+names were escaped at commit 1de20f2, which changes no cell, place or wire, and the revision's
+configuration then gave SIGNOFF PASS alone (run signoff-4, commit 623e387, 29 checks passed, with
+--record). The release runs are described below.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Base | Snoop priority |
 |---|---|---|---|
-| Core clock, setup | 900 MHz at SS, 0.63 V, 100 C with 5% OCV | +150.5 ps at SS in func, +1,058.8 ps in shift | signoff-2, 9ef0f29 |
-| Hold | no negative slack at SS and FF | +5.8 ps at FF | signoff-2, 9ef0f29 |
-| Override stage reserve | 110 ps at SS | 138.3 ps, routed with extracted parasitics | route-19, 0a90011 |
-| Line request rate | 900 M/s | 900.09 M/s on the sustained workload | signoff-2, 9ef0f29 |
-| Request latency | at most 8 cycles | 5 cycles | signoff-2, 9ef0f29 |
-| Port budgets, clock skew at port registers | locked limits | all met, port register skew 11.2 ps | signoff-1, e656334 |
-| Static IR drop | 2% per rail | 1.20% VDD, 1.09% VSS (estimate, specified macro power) | signoff-1, e656334 |
-| SLVT share | at most 25% of cells | 2.4% | route-19, 0a90011 |
-| Cells | about 48,000 | 48,770 logic cells (buffers and ties aside) | synth-19, 607faef |
-| Utilization | 50% at RTL freeze | 50.1% at the start, 56.6% routed with taps | signoff-1, e656334 |
-| DRC and LVS | no error beyond a stock block's | pass (DRC on 54 of 266 windows) | signoff-1, e656334 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.5%, 98.4%; 30 of 30, 20 of 20 | signoff-1, e656334 |
+| Core clock, setup | 900 MHz at SS with 5% OCV and 33 ps uncertainty | +150.5 ps (func), +1,058.8 ps (shift); signoff-3, c447b92 | +77.1 ps (func), +1,058.8 ps (shift); signoff-4, 623e387 |
+| Hold | no negative slack at SS and FF | +5.8 ps at FF; signoff-3 | +5.8 ps at FF; signoff-4 |
+| Override stage reserve | 110 ps at SS in the base; the revision must fit in it | 138.3 ps routed; route-19, 0a90011 | 65.7 ps routed, so the change used at most 80.4 ps of it (pools group); eco-8, cba40b1 |
+| Line request rate | 900 M/s | 900.09 M/s; signoff-3 | 900.09 M/s; signoff-4 |
+| Request latency | at most 8 cycles | 5 cycles; signoff-3 | 5 cycles; signoff-4 |
+| Port budgets, port register skew | locked limits | met, 11.2 ps; signoff-3 | met, 11.2 ps; signoff-4 |
+| Static IR drop | 2% per rail | 1.20% VDD, 1.09% VSS (estimate); signoff-3 | 1.20% VDD, 1.09% VSS (estimate); signoff-4 |
+| SLVT share | at most 25% of cells | 2.4%; route-19 | 2.6%; eco-8 |
+| Cells | about 48,000 | 48,770 logic cells; synth-19, 607faef | 274 added (limit 300), 0 moved (limit 1,300), 529 nets rerouted; signoff-4 |
+| Outline | 24,250 to 24,500 um2 die | 24,497 um2 (184.41 x 132.84 um), 56.6% utilization; signoff-3 | the same outline, 56.8%; signoff-4 |
+| DRC and LVS | no error beyond a stock block's | pass; signoff-3 | pass, 0 router violations; signoff-4 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.5%, 98.4%; 30 of 30, 20 of 20; signoff-3 | 99.5%, 99.2%; 30 of 30, 20 of 20; signoff-4 |
+| Grant trace against the model | every cycle of the sustained workload and of every random run | no mismatch in 1.3 M grants; 15 of 110 RTL runs and 1 of 3 netlist runs end on the bench's drain time-out; grant-trace-1 | no mismatch in 1.3 M grants; 18 of 110 RTL runs end on the drain time-out; grant-trace-1 |
+| Power at TT on the workload (no limit) | | 46.34 mW, 36.07 mW of it the macros' specified figures; signoff-3 | 46.35 mW; signoff-4 |
+
+The equivalence of the revision's final netlist with its resynthesized RTL, and with the RTL, is
+proved by the sign-off command's equiv and rtl checks.
 
 Open items:
 
-- The snoop-priority change measured 209 to 268 cells in a trial of the arbiter alone, at its limit of
-  240 (``eco/snoop_priority.rst``, listed in `signoff/pending`). The change itself, as an ECO on the
-  routed base, is not made yet.
+- Grant-trace regression (run grant-trace-1, [runs/grant_trace.rst](runs/grant_trace.rst)): 49 of
+  336 runs end on the testbench's own drain time-out of 6,000 cycles, with no mismatch against the
+  model before it (15 base, 18 revision and 15 held-off RTL runs, one base netlist run). The
+  backlog is host responses, taken one a cycle, or requests waiting for credits. The drain limit of
+  the base testbench would have to follow the backlog; it is not changed, so these runs stay failing.
+- Hold repair area (finding F-2, run hold-1, [runs/hold_repair.rst](runs/hold_repair.rst)): 7,026 of
+  the base's 65,038 cells (484 um2, about 3% of the logic's power, estimate) come from hold repair
+  with a 10 ps margin; 2,530 sit on shift links between chain neighbours under different clock gates.
+  A 5 ps margin with chains ordered by clock gate and leaf would need about 3,700 (estimate). This is
+  area and power to recover after release; the base is not reworked, since the ECO starts from it.
+- A hand mutant that drops the core reset of `snoop_armed` survives every bench run: after a reset
+  no head can read an entry before an allocating grant, which disarms the priority, so the reset is
+  not visible at the ports.
 - Slack and power on paths through the register-file macros rest on their typical-only Liberty, so
   those figures are estimates.
 
@@ -50,7 +81,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks, the layout flow from synthesis
+It runs the sign-off command's lock, design, bench, mutant and coverage checks on the base, its lock,
+design and bench checks on the snoop-priority revision, the grant-trace regression on a few seeds, the layout flow from synthesis
 through detailed placement with the scan chains stitched, the floorplan and scan check with its spoiled
 cases, the equivalence proof of the placed netlist against the RTL, and the sign-off command's early
 run on the placed DEF. Other targets:
@@ -63,8 +95,12 @@ run on the placed DEF. Other targets:
 | `make check-scan`, `check-reset`, `check-slvt` | scan flush of every chain, four-state reset simulation, SLVT share |
 | `make model` | the two Murphi models (outside CI; needs the Debian package rumur) |
 | `make unit` | the unit benches |
-| `make eco-trial` | trial synthesis of the snoop-priority change against the base |
-| `make signoff` | every stage, the project's own checks on the final netlist and the whole sign-off run (about 50 minutes) |
+| `make eco-trial` | trial synthesis of the snoop-priority change against the base (the plan's estimate) |
+| `make eco-gds` | the snoop-priority revision as an ECO on the routed base, to GDS, into `build/eco/pnr/` |
+| `make eco-checks`, `eco-loop-report` | the project's own checks on the revision, and its override-stage slack |
+| `make regress`, `regress-ci` | the grant-trace regression over 100 seeds on both revisions, or 5 runs each for CI |
+| `make handoff`, `handoff-eco` | the hand-off views of either revision, once it is signed off; `handoff-check` times them |
+| `make signoff` | both revisions to GDS, the project's own checks on both and both sign-off configurations (about 90 minutes) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand (`ln -s /var/cache/langur/build build`).
 A stage is redone when the content of its inputs changes.
