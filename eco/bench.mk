@@ -17,3 +17,6 @@ $(ECO_TB) &: build/stamps/eco-tb
 	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_DIR) < $(ECO_BENCH_PATCH)
 
 eco-tb: $(ECO_TB)
+
+# The revision's sign-off runs its bench from the patched copy
+SIGNOFF_BUILD += eco-tb
