@@ -279,4 +279,4 @@ No port's worst path passes through a macro, so the port arcs rest on the cells'
 
 A parent that times the models with ideal clocks sees every port 1 to 72 ps better than the block's own timing (run handoff-1), the most on input hold.
 The block's constraints charge each port with the skew and on-chip variation between its reference register and the register behind the pin, and the models' clock tree delays leave that out.
-Hold at the block's inputs must therefore be closed with a propagated tree, or with the block's own figures from the run record "Hand-off views of the base revision".
+Hold at the block's inputs must therefore be closed with a propagated tree, or with the block's own figures from the run record "Hand-off views of both revisions".

@@ -237,3 +237,10 @@ flush of every chain (chains 0 and 5 have 1,108 flops, the others 1,107, and cha
 four-state reset simulation, the SLVT share (2.6%), and ``eco/check_unchanged.py``, which finds the
 20 macros in the base's places and the pins, outline and power grid unchanged, and fails on a copy
 with one macro moved by 54 nm.
+
+Release
+-------
+
+``signoff run --release``, which fails on any open item, then passed both revisions at commit
+08c5c7e: the base on the layout of signoff-3 (release-1, 29 checks passed) and the revision on the
+layout of signoff-4 (release-2, 30 checks passed, its figures within 2% of its recorded row).

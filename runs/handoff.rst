@@ -1,5 +1,5 @@
-Hand-off views of the base revision
-===================================
+Hand-off views of both revisions
+================================
 
 ``make handoff`` was run on the signed-off base layout in ``build/pnr``, the layout that the last whole
 sign-off run (signoff-2) passed, at commit f59ef0f with the hand-off rules and scripts in the working
@@ -254,11 +254,49 @@ unconstrained. Sign-off reads a copy of the library that does pass the edge, and
 constraints choose another register in such a reader. The written shift constraints are correct for a
 reader that clocks through the gates, and were not checked in one.
 
+Both revisions after sign-off (run handoff-2)
+---------------------------------------------
+
+After signoff-3 and signoff-4, ``make handoff`` and ``make handoff-eco`` built every view of both
+revisions, the GDS included: each final GDS and DEF was the file that its sign-off report names
+(base e79570aa38cc, revision c484eff2f323, first 12 hex digits of the SHA-256). The revision's
+abstract has the base's 1,545 pins on the same layers and its 184.41 x 132.84 um, and the abstract
+check found no fault. ``make handoff-check`` and ``handoff-check-eco`` gave the base's figures of
+handoff-1 again, and on the revision differences from them of 1 ps or less, but for engine output
+setup, whose worst port comes 7 ps closer in the revision.
+
+.. list-table:: Worst port slack at SS, block and model (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Base, block
+     - Base, model
+     - Revision, block
+     - Revision, model
+   * - Cache port input, hold
+     - 31.6
+     - 103.1
+     - 31.3
+     - 102.7
+   * - Cache port output, setup
+     - 188.8
+     - 241.3
+     - 188.3
+     - 240.8
+   * - Engine output, setup
+     - 211.7
+     - 274.0
+     - 204.8
+     - 267.3
+   * - Grant trace output, setup
+     - 361.9
+     - 416.7
+     - 361.7
+     - 416.4
+
 Not run or not checked
 ----------------------
 
-- The GDS view, as above.
-- The late change's views: ``make handoff-eco`` refuses until its sign-off report exists.
 - The abstract at a parent's placement, power grid and routing, in particular a parent grid that joins
   the M9 straps inside the block's M9 blockage.
 - LVS of the physical netlist against the GDS.

@@ -218,3 +218,33 @@ named in the last column gives the cause and the fix.
      - 0
      - 24,497 die; 274 cells added, 0 moved
      - ``eco.rst``
+   * - handoff-2
+     - 08c5c7e
+     - hand-off views of both revisions, port check at SS, TT and FF
+     - +144.3 (base), hand-off SPEF
+     - 0
+     - +4.3 at FF
+     - none
+     - not rerun
+     - 1,545 pins, 184.41 x 132.84 um
+     - ``handoff.rst``
+   * - release-1
+     - 08c5c7e
+     - signoff run --release on the base (layout of signoff-3), SIGNOFF PASS
+     - +150.5 at SS
+     - 0
+     - +5.8 at FF
+     - none
+     - 0
+     - 24,497 die
+     - ``eco.rst``
+   * - release-2
+     - 08c5c7e
+     - signoff run --release on the revision (layout of signoff-4), SIGNOFF PASS
+     - +77.1 at SS
+     - 0
+     - +5.8 at FF
+     - none
+     - 0
+     - 24,497 die
+     - ``eco.rst``

@@ -33,7 +33,7 @@ PASS on the base (28 checks passed) but SIGNOFF FAIL on the revision: new cell a
 plain brackets, which sign-off's extraction read as bus indices (parasitics, power and IR drop). The
 names were escaped at commit 1de20f2, which changes no cell, place or wire, and the revision's
 configuration then gave SIGNOFF PASS alone (run signoff-4, commit 623e387, 29 checks passed, with
---record). The release runs are described below.
+--record). Both then passed their release runs (see Release 1.0).
 
 | Target | Limit | Base | Snoop priority |
 |---|---|---|---|
@@ -74,6 +74,31 @@ Open items:
   those figures are estimates.
 
 Records of each run are in [runs/](runs/runs.rst).
+
+## Release 1.0
+
+Release 1.0 is commit RELEASE_COMMIT. Its layouts are those of signoff-3 (base) and signoff-4
+(snoop priority), built from commit 08c5c7e, which differs from the release only in documents and in
+one make rule. Each was judged with `signoff run --release`, which fails on any open item;
+`signoff/pending` is empty.
+
+| Revision | Release run | Verdict |
+|---|---|---|
+| Base | release-1 | SIGNOFF PASS, 29 checks passed, figures within 2% of the record |
+| Snoop priority | release-2 | SIGNOFF PASS, 30 checks passed, figures within 2% of the record |
+
+Not yet shown: one whole `make signoff` of both revisions from a clean checkout. Such a run at
+08c5c7e stopped the revision's bench checks, because `make signoff` did not build its patched
+bench (only earlier manual builds had). Commit 1a584ab adds that step, and a whole run from a clean
+checkout of it was started at the time of this release and is not claimed here.
+
+Each revision hands off, from its signed-off layout (`make handoff`, `make handoff-eco`; see
+[doc/integration.rst](doc/integration.rst)): the GDS that sign-off judged, a LEF abstract with the
+M8 and M9 supply straps as pins (1,545 pins, 184.41 x 132.84 um, both revisions), Liberty models at
+SS, TT and FF, the netlist with and without physical cells, SPEF at maximum and minimum RC, and the
+SDC of the func and shift modes. None of these is committed; `make handoff-check` times the models
+against the block's port budgets (runs handoff-1 and handoff-2, [runs/handoff.rst](runs/handoff.rst)).
+The grant-trace comparison of the two revisions is [runs/grant_trace.rst](runs/grant_trace.rst).
 
 ## Building and testing
 
