@@ -77,7 +77,7 @@ Records of each run are in [runs/](runs/runs.rst).
 
 ## Release 1.0
 
-Release 1.0 is commit RELEASE_COMMIT. Its layouts are those of signoff-3 (base) and signoff-4
+Release 1.0 is commit dbc284e. Its layouts are those of signoff-3 (base) and signoff-4
 (snoop priority), built from commit 08c5c7e, which differs from the release only in documents and in
 one make rule. Each was judged with `signoff run --release`, which fails on any open item;
 `signoff/pending` is empty.
