@@ -244,3 +244,34 @@ Release
 ``signoff run --release``, which fails on any open item, then passed both revisions at commit
 08c5c7e: the base on the layout of signoff-3 (release-1, 29 checks passed) and the revision on the
 layout of signoff-4 (release-2, 30 checks passed, its figures within 2% of its recorded row).
+
+Unit bench of the level
+-----------------------
+
+A hand mutant that drops the core reset of ``snoop_armed`` survives the block's bench, because after
+a reset no head reads an entry before an allocating grant disarms the priority. The level's unit
+bench (``eco/unit/snoop_priority_tb.sv``, written from the revision's note) drives the module's
+inputs directly, at window depths 19 and 32, and checks ``req`` and both registers in every cycle.
+Run unit-1 (``make eco-unit-mutants``, on the RTL of commit 818690b with this bench added):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module copy
+     - Result
+   * - unmodified
+     - passed
+   * - reset of ``snoop_armed`` removed
+     - killed, ``req`` 0020 where 0224 is expected in the first cycle after the reset
+   * - reset of ``armed_entry`` removed
+     - killed by the register check only
+   * - disarm on a grant removed
+     - killed
+   * - find-first from the highest-numbered head
+     - killed
+   * - class check removed
+     - killed
+
+The entry register is read only while the priority is armed, and every hit that arms it loads the
+entry, so its reset cannot reach ``req``. Only the check of the registers against the note's table
+sees that mutant.

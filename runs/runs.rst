@@ -248,3 +248,13 @@ named in the last column gives the cause and the fix.
      - 0
      - 24,497 die
      - ``eco.rst``
+   * - unit-1
+     - 818690b
+     - unit bench of the snoop-priority level and five hand mutants, all killed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - none
+     - ``eco.rst``

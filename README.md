@@ -67,9 +67,13 @@ Open items:
   with a 10 ps margin; 2,530 sit on shift links between chain neighbours under different clock gates.
   A 5 ps margin with chains ordered by clock gate and leaf would need about 3,700 (estimate). This is
   area and power to recover after release; the base is not reworked, since the ECO starts from it.
-- A hand mutant that drops the core reset of `snoop_armed` survives every bench run: after a reset
-  no head can read an entry before an allocating grant, which disarms the priority, so the reset is
-  not visible at the ports.
+- A hand mutant that drops the core reset of `snoop_armed` survives every run of the block's bench:
+  after a reset no head can read an entry before an allocating grant, which disarms the priority, so
+  the reset is not visible at the block's ports. The level's unit bench (`make eco-unit`) drives its
+  inputs directly and kills it, with four other hand mutants (`make eco-unit-mutants`, run unit-1,
+  [runs/eco.rst](runs/eco.rst)). The mutant
+  that drops the reset of `armed_entry` is seen only by the unit bench's check of the registers
+  against the revision's note, since the entry is loaded whenever the priority is armed.
 - Slack and power on paths through the register-file macros rest on their typical-only Liberty, so
   those figures are estimates.
 
@@ -107,7 +111,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage checks on the base, its lock,
-design and bench checks on the snoop-priority revision, the grant-trace regression on a few seeds, the layout flow from synthesis
+design and bench checks on the snoop-priority revision, its level's unit bench, the grant-trace regression on a few seeds, the layout flow from synthesis
 through detailed placement with the scan chains stitched, the floorplan and scan check with its spoiled
 cases, the equivalence proof of the placed netlist against the RTL, and the sign-off command's early
 run on the placed DEF. Other targets:
@@ -120,6 +124,7 @@ run on the placed DEF. Other targets:
 | `make check-scan`, `check-reset`, `check-slvt` | scan flush of every chain, four-state reset simulation, SLVT share |
 | `make model` | the two Murphi models (outside CI; needs the Debian package rumur) |
 | `make unit` | the unit benches |
+| `make eco-unit`, `eco-unit-mutants` | the snoop-priority level's unit bench at window depths 19 and 32, and five hand mutants of the level that must each fail it |
 | `make eco-trial` | trial synthesis of the snoop-priority change against the base (the plan's estimate) |
 | `make eco-gds` | the snoop-priority revision as an ECO on the routed base, to GDS, into `build/eco/pnr/` |
 | `make eco-checks`, `eco-loop-report` | the project's own checks on the revision, and its override-stage slack |
