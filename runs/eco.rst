@@ -245,6 +245,20 @@ Release
 08c5c7e: the base on the layout of signoff-3 (release-1, 29 checks passed) and the revision on the
 layout of signoff-4 (release-2, 30 checks passed, its figures within 2% of its recorded row).
 
+Run signoff-5 is the whole ``make signoff`` from a clean checkout of commit 818690b, with an empty
+build folder: synthesis and layout of both revisions, the project's own checks on both, then both
+configurations, in 111 minutes at ``-j 8``. Both passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS langur_d2h_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS langur_d2h: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of signoff-3 and signoff-4 (setup +150.5 and +77.1 ps at SS, hold +5.8 ps at
+FF, power 46.34 and 46.35 mW). Both final DEFs are byte for byte those of the earlier runs. The GDS
+files differ only in the date fields of their library and structure headers (1,134 and 1,152 bytes),
+so the hand-off views of handoff-1 and handoff-2 describe the same layouts.
+
 Unit bench of the level
 -----------------------
 

@@ -258,3 +258,13 @@ named in the last column gives the cause and the fix.
      - not routed
      - none
      - ``eco.rst``
+   * - signoff-5
+     - 818690b
+     - ``make signoff`` from a clean checkout, both revisions to GDS and both configurations, SIGNOFF PASS on both
+     - +150.5 (base), +77.1 (revision) at SS
+     - 0
+     - +5.8 at FF
+     - none
+     - 0
+     - 24,497 die
+     - ``eco.rst``
