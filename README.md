@@ -27,13 +27,13 @@ Two revisions ship, alike at the ports, pins, outline and power grid (see
 
 ## Targets and results
 
-Both revisions are signed off. `make signoff` at commit c447b92 (run signoff-3) rebuilt both
-revisions to GDS, ran the project's own checks on both final netlists and layouts, and gave SIGNOFF
-PASS on the base (28 checks passed) but SIGNOFF FAIL on the revision: new cell and net names held
-plain brackets, which sign-off's extraction read as bus indices (parasitics, power and IR drop). The
-names were escaped at commit 1de20f2, which changes no cell, place or wire, and the revision's
-configuration then gave SIGNOFF PASS alone (run signoff-4, commit 623e387, 29 checks passed, with
---record). Both then passed their release runs (see Release 1.0).
+Both revisions are signed off. A whole `make signoff` from a clean checkout of commit 818690b (run
+signoff-5) rebuilt both revisions to GDS, ran the project's own checks on both final netlists and
+layouts, and gave SIGNOFF PASS on the base (29 checks passed) and on the revision (30). Its figures
+(slack, power, area, cells, bench rate) equal the recorded rows in `runs/signoff.csv`, and its final
+DEFs are byte for byte those of the runs named in the table: signoff-3 (base, commit c447b92) and
+signoff-4 (revision, commit 623e387, after the name fix of 1de20f2 described in
+[runs/eco.rst](runs/eco.rst)).
 
 | Target | Limit | Base | Snoop priority |
 |---|---|---|---|
@@ -71,9 +71,9 @@ Open items:
   after a reset no head can read an entry before an allocating grant, which disarms the priority, so
   the reset is not visible at the block's ports. The level's unit bench (`make eco-unit`) drives its
   inputs directly and kills it, with four other hand mutants (`make eco-unit-mutants`, run unit-1,
-  [runs/eco.rst](runs/eco.rst)). The mutant
-  that drops the reset of `armed_entry` is seen only by the unit bench's check of the registers
-  against the revision's note, since the entry is loaded whenever the priority is armed.
+  [runs/eco.rst](runs/eco.rst)). The mutant that drops the reset of `armed_entry` is seen only by the
+  unit bench's check of the registers against the revision's note, since the entry is loaded
+  whenever the priority is armed.
 - Slack and power on paths through the register-file macros rest on their typical-only Liberty, so
   those figures are estimates.
 
@@ -130,7 +130,7 @@ run on the placed DEF. Other targets:
 | `make eco-checks`, `eco-loop-report` | the project's own checks on the revision, and its override-stage slack |
 | `make regress`, `regress-ci` | the grant-trace regression over 100 seeds on both revisions, or 5 runs each for CI |
 | `make handoff`, `handoff-eco` | the hand-off views of either revision, once it is signed off; `handoff-check` times them |
-| `make signoff` | both revisions to GDS, the project's own checks on both and both sign-off configurations (about 90 minutes) |
+| `make signoff` | both revisions to GDS, the project's own checks on both and both sign-off configurations (111 minutes in run signoff-5) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand (`ln -s /var/cache/langur/build build`).
 A stage is redone when the content of its inputs changes.
