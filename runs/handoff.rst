@@ -294,6 +294,22 @@ setup, whose worst port comes 7 ps closer in the revision.
      - 361.7
      - 416.4
 
+From a clean checkout
+---------------------
+
+Run handoff-3 repeated ``make handoff handoff-eco handoff-check`` in the clean checkout of signoff-5
+(commit 52bfb69, whose layout inputs equal those of 818690b), with the checkout's own sign-off reports,
+and then ``make handoff-check`` on the revision's views. Both source checks passed on the GDS files of
+that run, and the port tables at SS, TT and FF of both revisions are line for line those of
+handoff-1 and handoff-2. Its abstracts (1,545 pins, 184.41 x 132.84 um, 0 faults), Liberty models,
+netlists and maximum-RC SPEF are byte for byte the files of the earlier views:
+
+::
+
+  pass build/pnr/final.gds is the file that sign-off judged (sha256 0b24a6948013)
+  pass build/eco/pnr/final.gds is the file that sign-off judged (sha256 08fca5ff5a00)
+  port check: 0 failures
+
 Not run or not checked
 ----------------------
 

@@ -268,3 +268,13 @@ named in the last column gives the cause and the fix.
      - 0
      - 24,497 die
      - ``eco.rst``
+   * - handoff-3
+     - 52bfb69
+     - hand-off views of both revisions from the clean checkout of signoff-5, port check at SS, TT and FF
+     - port tables equal to handoff-1 and handoff-2
+     - 0
+     - not rerun
+     - none
+     - not rerun
+     - 1,545 pins, 184.41 x 132.84 um
+     - ``handoff.rst``
