@@ -259,6 +259,16 @@ FF, power 46.34 and 46.35 mW). Both final DEFs are byte for byte those of the ea
 files differ only in the date fields of their library and structure headers (1,134 and 1,152 bytes),
 so the hand-off views of handoff-1 and handoff-2 describe the same layouts.
 
+The checkout was then advanced to commit 52bfb69, which adds the level's unit bench, and both
+configurations passed ``signoff run --release`` on the layouts of signoff-5: the revision with 30
+checks (release-4) and the base with 29 (release-3), each with its figures within 2% of its recorded
+row.
+
+.. code-block:: text
+
+   SIGNOFF PASS langur_d2h_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS langur_d2h: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Unit bench of the level
 -----------------------
 

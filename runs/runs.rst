@@ -278,3 +278,23 @@ named in the last column gives the cause and the fix.
      - not rerun
      - 1,545 pins, 184.41 x 132.84 um
      - ``handoff.rst``
+   * - release-3
+     - 52bfb69
+     - signoff run --release on the base (layout of signoff-5), SIGNOFF PASS
+     - +150.5 at SS
+     - 0
+     - +5.8 at FF
+     - none
+     - 0
+     - 24,497 die
+     - ``eco.rst``
+   * - release-4
+     - 52bfb69
+     - signoff run --release on the revision (layout of signoff-5), SIGNOFF PASS
+     - +77.1 at SS
+     - 0
+     - +5.8 at FF
+     - none
+     - 0
+     - 24,497 die
+     - ``eco.rst``

@@ -81,27 +81,27 @@ Records of each run are in [runs/](runs/runs.rst).
 
 ## Release 1.0
 
-Release 1.0 is commit dbc284e. Its layouts are those of signoff-3 (base) and signoff-4
-(snoop priority), built from commit 08c5c7e, which differs from the release only in documents and in
-one make rule. Each was judged with `signoff run --release`, which fails on any open item;
-`signoff/pending` is empty.
+Release 1.0 is commit 52bfb69. Later commits change only documents and run records. A clean
+checkout of 818690b gave SIGNOFF PASS on both revisions in one whole `make signoff` (signoff-5).
+The same checkout, advanced to 52bfb69 with a clean working tree, then passed `signoff run
+--release`, which fails on any open item, on the layouts of that run. `signoff/pending` is empty.
 
-| Revision | Release run | Verdict |
+| Revision | `make signoff` (818690b) | `signoff run --release` (52bfb69) |
 |---|---|---|
-| Base | release-1 | SIGNOFF PASS, 29 checks passed, figures within 2% of the record |
-| Snoop priority | release-2 | SIGNOFF PASS, 30 checks passed, figures within 2% of the record |
+| Base | signoff-5: SIGNOFF PASS, 29 checks passed | release-3: SIGNOFF PASS, 29 checks passed, figures within 2% of the record |
+| Snoop priority | signoff-5: SIGNOFF PASS, 30 checks passed | release-4: SIGNOFF PASS, 30 checks passed, figures within 2% of the record |
 
-Not yet shown: one whole `make signoff` of both revisions from a clean checkout. Such a run at
-08c5c7e stopped the revision's bench checks, because `make signoff` did not build its patched
-bench (only earlier manual builds had). Commit 1a584ab adds that step, and a whole run from a clean
-checkout of it was started at the time of this release and is not claimed here.
+Besides documents, 52bfb69 adds only the revision level's unit bench and its make rules, which
+sign-off does not read. The earlier release runs release-1 and release-2 (commit 08c5c7e) judged layouts with the same
+DEFs ([runs/eco.rst](runs/eco.rst)).
 
 Each revision hands off, from its signed-off layout (`make handoff`, `make handoff-eco`; see
 [doc/integration.rst](doc/integration.rst)): the GDS that sign-off judged, a LEF abstract with the
 M8 and M9 supply straps as pins (1,545 pins, 184.41 x 132.84 um, both revisions), Liberty models at
 SS, TT and FF, the netlist with and without physical cells, SPEF at maximum and minimum RC, and the
 SDC of the func and shift modes. None of these is committed; `make handoff-check` times the models
-against the block's port budgets (runs handoff-1 and handoff-2, [runs/handoff.rst](runs/handoff.rst)).
+against the block's port budgets (runs handoff-1 and handoff-2, repeated from the clean checkout as
+handoff-3 with identical views, [runs/handoff.rst](runs/handoff.rst)).
 The grant-trace comparison of the two revisions is [runs/grant_trace.rst](runs/grant_trace.rst).
 
 ## Building and testing
