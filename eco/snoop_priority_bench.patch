@@ -184,7 +184,7 @@
        entry_closing  <= '0;
 --- a/tb/langur_d2h_tb.sv
 +++ b/tb/langur_d2h_tb.sv
-@@ -1520,6 +1520,8 @@
+@@ -1622,6 +1622,8 @@
      if (!finished) begin
        $display("%s: %0d grants, %0d D2H requests, %0d completions, %0d snoops, %0d snoop responses in %0d cycles",
                 test_name, grants_total, requests_total, completions_total, snoops_total, snoop_data_total, cycle);
@@ -193,7 +193,7 @@
        finished = 1'b1;
        $display("BENCH PASS");
        $finish;
-@@ -2991,6 +2993,407 @@
+@@ -3100,6 +3102,407 @@
      pass_test();
    endtask
  
@@ -601,7 +601,7 @@
    // START
    initial begin
      int seed = 1;
-@@ -3054,6 +3457,7 @@
+@@ -3163,6 +3566,7 @@
        "snoop":       test_snoop();
        "registers":   test_registers();
        "counterexamples": test_counterexamples();

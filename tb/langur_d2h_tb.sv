@@ -7,6 +7,16 @@ module langur_d2h_tb;
   localparam int     ENTRIES = 32;                  // entry index is five bits for every window depth
   localparam longint NEVER   = 64'h3fff_ffff_ffff_ffff;
 
+  // DRAIN LIMITS
+  // A drain fails after DRAIN_STALL_LIMIT cycles without a grant, D2H request, accepted engine request, host
+  // response, completion or credit return. The limit is the longest quiet stretch that the bench's own traffic can
+  // make: a host response that comes at the longest latency any test draws, after a credit that came back at the
+  // longest delay, plus the request-to-issue latency. Snoops and snoop responses stop when a drain starts.
+  localparam int RESPONSE_LATENCY_MAX = 220;        // core-reset test, responses across two resets
+  localparam int CREDIT_DELAY_MAX     = 41;         // random test, 10 + 30 plus the return cycle
+  localparam int ISSUE_LATENCY_MAX    = 8;          // engine request to D2H request
+  localparam int DRAIN_STALL_LIMIT    = RESPONSE_LATENCY_MAX + CREDIT_DELAY_MAX + ISSUE_LATENCY_MAX;
+
   // REGISTER MAP
   localparam logic [11:0] WEIGHT_LO    = 12'h000;
   localparam logic [11:0] WEIGHT_HI    = 12'h004;
@@ -373,6 +383,8 @@ module langur_d2h_tb;
   longint requests_total   = 0;
   longint completions_total = 0;
   longint accepts_total    = 0;
+  longint responses_total  = 0;
+  longint credit_returns_total = 0;
   longint snoop_data_total = 0;
   longint snoop_data_pairs = 0;                      // handshakes in two consecutive cycles
   longint write_with_snoop = 0;                      // engine write granted in a snoop-response handshake cycle
@@ -475,6 +487,15 @@ module langur_d2h_tb;
       return make_opcode(WRITE);
     end
     return make_opcode(random_word() % 2 == 0 ? 2'b01 : 2'b11);
+  endfunction
+
+  function automatic bit tag_available(int engine);
+    for (int step = 0; step < TAGS; step++) begin
+      if (tag_state[engine][(next_tag[engine] + step) % TAGS] == TAG_FREE) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   function automatic int allocate_tag(int engine);
@@ -901,10 +922,16 @@ module langur_d2h_tb;
   endfunction
 
   // ENGINES
+  // Each random value is drawn in a statement of its own, so that every simulator draws them in the same order.
+  // An engine with all 1024 tags outstanding waits for a completion before it makes another request.
   function automatic void drive_engines();
+    logic [45:0] line;
+    logic [7:0]  opcode;
     for (int e = 0; e < ENGINES; e++) begin
-      if (traffic_on[e] && send_queue[e].size() < 2) begin
-        void'(push_request(e, pick_line(), pick_opcode(), 0));
+      if (traffic_on[e] && send_queue[e].size() < 2 && tag_available(e)) begin
+        line   = pick_line();
+        opcode = pick_opcode();
+        void'(push_request(e, line, opcode, 0));
       end
       if (!presenting[e] && send_queue[e].size() > 0 && send_queue[e][0].not_before <= cycle && chance(engine_rate[e])) begin
         presenting[e] = 1'b1;
@@ -989,6 +1016,7 @@ module langur_d2h_tb;
   function automatic void accept_response();
     if (h2d_rsp_valid && h2d_rsp_ready === 1'b1) begin
       response_busy = 1'b0;
+      responses_total++;
       if (response_current.expect_drop) begin
         drops_expected++;
       end else if (response_current.tracked) begin
@@ -1244,6 +1272,7 @@ module langur_d2h_tb;
       if (d2h_crd_ready === 1'b1) begin
         given_req  += d2h_crd_req_rtn;
         given_data += d2h_crd_data_rtn;
+        credit_returns_total += d2h_crd_req_rtn + d2h_crd_data_rtn;
       end
       if (used_req > given_req || used_data > given_data) begin
         fail($sformatf("credits overdrawn: %0d of %0d request credits and %0d of %0d data credits used", used_req,
@@ -1311,8 +1340,13 @@ module langur_d2h_tb;
   task automatic axil_access(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
                              output logic [31:0] read_data, output logic [1:0] response);
     bit aborted;
-    axil_launch(write, address, data, strobe, random_range(0, axil_skew_max), random_range(0, axil_skew_max),
-                random_range(0, axil_skew_max));
+    int aw_wait;
+    int w_wait;
+    int resp_wait;
+    aw_wait   = random_range(0, axil_skew_max);
+    w_wait    = random_range(0, axil_skew_max);
+    resp_wait = random_range(0, axil_skew_max);
+    axil_launch(write, address, data, strobe, aw_wait, w_wait, resp_wait);
     axil_finish(read_data, response, aborted);
     if (aborted) begin
       fail($sformatf("AXI4-Lite access to %0h was cut off", address));
@@ -1432,12 +1466,86 @@ module langur_d2h_tb;
     return 1'b1;
   endfunction
 
-  function automatic bit drained();
-    return engines_idle() && outstanding == 0 && host_pending.size() == 0 && host_late.size() == 0 && !response_busy;
+  function automatic bit drained(bit late_too);
+    return engines_idle() && outstanding == 0 && host_pending.size() == 0 && !response_busy &&
+           (!late_too || host_late.size() == 0);
   endfunction
 
-  task automatic drain(int limit = 4000);
-    longint stop = cycle + limit;
+  // An engine that holds a request back at its own rate makes no progress of the design's.
+  function automatic bit engines_holding();
+    for (int e = 0; e < ENGINES; e++) begin
+      if (send_queue[e].size() > 0 && !presenting[e]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic longint progress_mark();
+    return grants_total + requests_total + accepts_total + responses_total + completions_total + credit_returns_total;
+  endfunction
+
+  // Every request still to finish takes at most one host response at one a cycle, and the pools let
+  // at least the smaller pool's worth of them issue per credit turn.
+  function automatic longint drain_bound();
+    longint requests = outstanding;
+    longint responses;
+    longint pool;
+    longint turn;
+    for (int e = 0; e < ENGINES; e++) begin
+      requests += send_queue[e].size();
+    end
+    responses = requests + host_pending.size() + host_late.size() + 1;
+    pool      = max_of(1, (initial_req_credits < initial_data_credits - shadow_reserve) ? initial_req_credits :
+                          initial_data_credits - shadow_reserve);
+    turn      = CREDIT_DELAY_MAX + ISSUE_LATENCY_MAX + pool;
+    return responses + (requests + pool - 1) / pool * turn + DRAIN_STALL_LIMIT;
+  endfunction
+
+  function automatic void check_drain_limits();
+    if (response_max > RESPONSE_LATENCY_MAX || credit_delay_max + 1 > CREDIT_DELAY_MAX) begin
+      fail($sformatf("bench: response latency %0d or credit delay %0d is beyond the drain limits", response_max,
+                     credit_delay_max + 1));
+    end
+    foreach (host_pending[i]) begin
+      if (host_pending[i].due != NEVER && host_pending[i].due > cycle + RESPONSE_LATENCY_MAX) begin
+        fail($sformatf("bench: a host response is due at %0d, beyond the drain limits", host_pending[i].due));
+      end
+    end
+  endfunction
+
+  // Waits for the traffic to drain while it makes progress, within a bound taken from its backlog. The
+  // test's watchdog is moved out by the same bound.
+  task automatic wait_drained(bit late_too);
+    longint bound = drain_bound();
+    longint start = cycle;
+    longint mark  = progress_mark();
+    longint quiet = 0;
+    longint quiet_most = 0;
+    check_drain_limits();
+    watchdog_limit += bound;
+    while (!drained(late_too)) begin
+      @(posedge clk_core);
+      if (progress_mark() != mark || engines_holding()) begin
+        mark  = progress_mark();
+        quiet = 0;
+      end else begin
+        quiet++;
+        quiet_most = max_of(quiet_most, quiet);
+      end
+      if (quiet > DRAIN_STALL_LIMIT) begin
+        fail($sformatf("traffic stopped draining: no grant, request, response, completion or credit return in %0d cycles, %0d requests outstanding, %0d responses pending",
+                       DRAIN_STALL_LIMIT, outstanding, host_pending.size()));
+      end
+      if (cycle - start > bound) begin
+        fail($sformatf("traffic did not drain within %0d cycles, the bound from its backlog: %0d requests outstanding, %0d responses pending",
+                       bound, outstanding, host_pending.size()));
+      end
+    end
+    $display("drain: %0d cycles, bound %0d, longest stretch without progress %0d", cycle - start, bound, quiet_most);
+  endtask
+
+  task automatic drain();
     for (int e = 0; e < ENGINES; e++) begin
       traffic_on[e] = 1'b0;
     end
@@ -1448,13 +1556,7 @@ module langur_d2h_tb;
     response_hold    = 1'b0;
     response_rate    = 100;
     release_responses();
-    while (!drained()) begin
-      @(posedge clk_core);
-      if (cycle > stop) begin
-        fail($sformatf("traffic did not drain: %0d requests outstanding, %0d responses pending", outstanding,
-                       host_pending.size()));
-      end
-    end
+    wait_drained(1'b1);
     wait_cycles(12);
   endtask
 
@@ -1598,13 +1700,19 @@ module langur_d2h_tb;
   task automatic random_register_access();
     logic [31:0] data;
     logic [11:0] address;
+    logic [3:0]  strobe;
     case (random_range(0, 11))
       0: write_register(WEIGHT_LO, random_word());
       1: write_register(WEIGHT_HI, random_word());
       2: write_register(DATA_RESERVE, chance(85) ? random_range(0, initial_data_credits - 4) : random_range(0, 63));
       3: write_register(STARVE_LIMIT, chance(30) ? 255 : chance(30) ? 1023 : random_range(0, 40));
       4: write_register(STATUS, random_word());
-      5: write_register(WEIGHT_LO + 12'(4 * random_range(0, 1)), random_word(), 4'(random_word()));
+      5: begin
+        address = WEIGHT_LO + 12'(4 * random_range(0, 1));
+        data    = random_word();
+        strobe  = 4'(random_word());
+        write_register(address, data, strobe);
+      end
       6: begin
         address = 12'(4 * random_range(0, 8));
         read_register(address, data);
@@ -1614,7 +1722,11 @@ module langur_d2h_tb;
         if (chance(50)) read_register(address, data);
         else write_register(address, random_word());
       end
-      8: write_register(12'(4 * random_range(4, 8)), random_word());
+      8: begin
+        address = 12'(4 * random_range(4, 8));
+        data    = random_word();
+        write_register(address, data);
+      end
       default: read_register(STATUS, data);
     endcase
   endtask
@@ -1656,7 +1768,7 @@ module langur_d2h_tb;
 
     write_register(DATA_RESERVE, 0);
     write_register(STARVE_LIMIT, 255);
-    drain(6000);
+    drain();
     read_register(STATUS, data);
     check_counters();
     pass_test();
@@ -1727,10 +1839,7 @@ module langur_d2h_tb;
     end
 
     // quiet, so the pools must show exactly the credits returned while d2h_crd_ready was 1
-    while (!engines_idle() || outstanding != 0 || host_pending.size() != 0 || response_busy) begin
-      @(posedge clk_core);
-      if (cycle > rise + 1500) fail("traffic after the core reset did not drain");
-    end
+    wait_drained(1'b0);
     check_counters();
     foreach (host_late[i]) begin
       host_late[i].due = cycle + 2 + 2 * i;
