@@ -61,12 +61,21 @@ def first_difference(base, revision, key, start=0):
 # priority grant that age order would have given to another engine. After it the two runs serve
 # different engines and draw different responses, so no later cycle can be paired and nothing after
 # it is compared with the base.
-def compare_run(name, base_path, revision_path, held):
+# With views, both folders hold one revision's runs on two views (RTL and netlist) with the same stimulus,
+# and no cycle may differ.
+def compare_run(name, base_path, revision_path, held, views):
     result = {"name": name, "problems": []}
     problems = result["problems"]
     try:
-        base = read_trace(base_path, "base")
-        revision = read_trace(revision_path, "base" if held else "snoop_priority")
+        if views:
+            header = base_path.read_text().split("\n", 1)[0] if base_path.is_file() else ""
+            if header not in ("revision base", "revision snoop_priority"):
+                raise TraceError(f"{base_path} does not begin with a revision line")
+            base = read_trace(base_path, header.split()[1])
+            revision = read_trace(revision_path, header.split()[1])
+        else:
+            base = read_trace(base_path, "base")
+            revision = read_trace(revision_path, "base" if held else "snoop_priority")
     except TraceError as error:
         problems.append(str(error))
         return result
@@ -90,7 +99,7 @@ def compare_run(name, base_path, revision_path, held):
                                 f"in cycle {cycle + TRACE_DELAY}")
     if any(row["moved"] and not row["priority"] for row in revision):
         problems.append("the model counted a moved grant that is not a priority grant")
-    if any(row["priority"] or row["moved"] for row in base):
+    if not views and any(row["priority"] or row["moved"] for row in base):
         problems.append("the base trace carries priority flags")
 
     # First differences
@@ -100,7 +109,18 @@ def compare_run(name, base_path, revision_path, held):
     first_moved = moved_cycles[0] if moved_cycles else None
     result.update(difference=difference, output_difference=output_difference, input_difference=input_difference)
 
-    if difference is None:
+    if views:
+        flags = [(row["priority"], row["moved"], row["armed"]) for row in base]
+        if any(flags[cycle] != (row["priority"], row["moved"], row["armed"])
+               for cycle, row in enumerate(revision[:common]) if cycle >= COMPARE_FROM):
+            problems.append("the model's priority flags differ between the views")
+        for label, cycle in (("grants", difference), ("outputs", output_difference), ("inputs", input_difference)):
+            if cycle is not None:
+                problems.append(f"the views' {label} differ from cycle {cycle}")
+        if len(base) != len(revision):
+            problems.append(f"the views end in cycles {len(base) - 1} and {len(revision) - 1}")
+        compared_to = common
+    elif difference is None:
         if first_moved is not None and first_moved + TRACE_DELAY < common:
             problems.append(f"the revision moved a grant in cycle {first_moved}, but the traces agree")
         if output_difference is not None:
@@ -122,7 +142,8 @@ def compare_run(name, base_path, revision_path, held):
                             f"{first_moved}")
         compared_to = difference + 1
 
-    if input_difference is not None and (output_difference is None or input_difference < output_difference):
+    if not views and input_difference is not None and (output_difference is None or
+                                                       input_difference < output_difference):
         problems.append(f"the stimulus differs from cycle {input_difference}, before the designs' outputs do")
 
     # Counts
@@ -159,12 +180,15 @@ def main():
     parser.add_argument("--out", type=Path, required=True, help="report file")
     parser.add_argument("--held", action="store_true",
                         help="the revision ran on the base bench with its priority held off, so no cycle may differ")
+    parser.add_argument("--views", action="store_true",
+                        help="the folders hold one revision's runs on the RTL and on the netlist, so no cycle may differ")
     arguments = parser.parse_args()
 
     results = []
     for name in expand(arguments.runs):
         trace = f"{name}.trace"
-        results.append(compare_run(name, arguments.base / trace, arguments.revision / trace, arguments.held))
+        results.append(compare_run(name, arguments.base / trace, arguments.revision / trace, arguments.held,
+                                   arguments.views))
 
     header = ("run", "cycles", "grants compared", "first difference", "outputs part", "inputs part",
               "priority grants", "moved", "priority compared", "differing cycles", "verdict")

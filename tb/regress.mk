@@ -6,7 +6,7 @@
 REGRESS_DIR ?= build/regress
 REGRESS_SEEDS ?= 100
 REGRESS_WORKLOAD_SEEDS ?= 10
-REGRESS_NETLIST_SEEDS ?= 3
+REGRESS_NETLIST_SEEDS ?= 10
 REGRESS_JOBS ?= 8
 REGRESS_TIMEOUT ?= 300
 VERILATOR ?= verilator
@@ -64,7 +64,8 @@ regress-netlist-lists: $(REGRESS_CELLS) $(ECO_TB)
 
 # RUNS AND COMPARISON
 # Each run is one thread, and at most REGRESS_JOBS run at a time. The comparison runs even after a
-# failed run, and the target fails if either step does.
+# failed run, and the target fails if either step does. Each netlist run must also equal the same
+# revision's RTL run of its seed in every cycle.
 REGRESS_RTL_RUNS = random:1-$(REGRESS_SEEDS) workload:1-$(REGRESS_WORKLOAD_SEEDS)
 REGRESS_NETLIST_RUNS = random:1-$(REGRESS_NETLIST_SEEDS)
 
@@ -81,6 +82,9 @@ define regress_run
 	  --held --out $(REGRESS_DIR)/compare_rtl_off.txt || status=1; \
 	$(if $(2),python3 scripts/grant_trace_compare.py $(REGRESS_DIR)/netlist_base $(REGRESS_DIR)/netlist_snoop_priority \
 	  $(2) --out $(REGRESS_DIR)/compare_netlist.txt || status=1;) \
+	$(if $(2),for revision in base snoop_priority; do python3 scripts/grant_trace_compare.py \
+	  $(REGRESS_DIR)/rtl_$$revision $(REGRESS_DIR)/netlist_$$revision $(2) --views \
+	  --out $(REGRESS_DIR)/compare_views_$$revision.txt || status=1; done;) \
 	exit $$status
 endef
 
@@ -109,3 +113,24 @@ regress-cases:
 	  $(CASES_DIR)/trace_flags_lost random:1 --out $(CASES_DIR)/trace_flags_lost.txt,decided in None)
 	$(call expect_failure,trace_stimulus_changed,scripts/grant_trace_compare.py $(REGRESS_DIR)/rtl_base \
 	  $(CASES_DIR)/trace_stimulus_changed random:1 --out $(CASES_DIR)/trace_stimulus_changed.txt,stimulus differs)
+	$(call expect_failure,trace_views_stimulus,scripts/grant_trace_compare.py $(REGRESS_DIR)/rtl_snoop_priority \
+	  $(CASES_DIR)/trace_stimulus_changed random:1 --views --out $(CASES_DIR)/trace_views_stimulus.txt,views. inputs differ)
+
+# BAD DRAINS
+# Each case builds a copy of the base bench whose host misbehaves once the drain starts, runs it as the
+# regression does, and the run must then fail with the message given: a silent host at random seed 9,
+# and a host that answers once every 200 cycles at random seed 1.
+DRAIN_CASES = host_silent host_slow
+DRAIN_CASE_SOURCES = $(RTL) $(REGRESS_MACROS) $(UNIT_ICG) tb/langur_d2h_model.sv tb/trace_dump.sv
+
+$(CASES_DIR)/drain_%/bench: tests/cases/drain_host_spoiled.py $(DRAIN_CASE_SOURCES) tb/langur_d2h_tb.sv
+	python3 tests/cases/drain_host_spoiled.py tb/langur_d2h_tb.sv $(@D) $(patsubst drain_%,%,$(notdir $(@D)))
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module langur_d2h_tb -Mdir $(@D)/obj -o ../bench $(DRAIN_CASE_SOURCES) \
+	  $(@D)/langur_d2h_tb.sv > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+.PHONY: drain-cases
+drain-cases: $(DRAIN_CASES:%=$(CASES_DIR)/drain_%/bench)
+	$(call expect_failure,drain_host_silent,scripts/grant_regress.py --out $(CASES_DIR)/drain_host_silent/runs \
+	  --rtl base=$(CASES_DIR)/drain_host_silent/bench --runs random:9,seed 9: BENCH FAIL: random: .*traffic stopped draining)
+	$(call expect_failure,drain_host_slow,scripts/grant_regress.py --out $(CASES_DIR)/drain_host_slow/runs \
+	  --rtl base=$(CASES_DIR)/drain_host_slow/bench --runs random:1,seed 1: BENCH FAIL: random: .*did not drain within)
