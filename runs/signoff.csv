@@ -9,7 +9,7 @@ langur_d2h,exceptions,4
 langur_d2h,hold_slack_ns,0.005812
 langur_d2h,max_delays_ns,1.111
 langur_d2h,period_ns,1.111
-langur_d2h,power_mw,46.3413
+langur_d2h,power_mw,46.3288
 langur_d2h,setup_slack_ns,0.150543
 langur_d2h,synth_cells,48903
 langur_d2h,timed_endpoints,35910
@@ -24,7 +24,7 @@ langur_d2h_eco,exceptions,4
 langur_d2h_eco,hold_slack_ns,0.005813
 langur_d2h_eco,max_delays_ns,1.111
 langur_d2h_eco,period_ns,1.111
-langur_d2h_eco,power_mw,46.3517
+langur_d2h_eco,power_mw,46.3563
 langur_d2h_eco,setup_slack_ns,0.0771
 langur_d2h_eco,synth_cells,48913
 langur_d2h_eco,timed_endpoints,35934
