@@ -298,3 +298,33 @@ named in the last column gives the cause and the fix.
      - 0
      - 24,497 die
      - ``eco.rst``
+   * - grant-trace-2
+     - 3a13216
+     - 100 random and 10 workload seeds on both revisions' RTL and the held-off revision, 10 on both netlists, with the drain that follows progress
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 350 of 350 runs passed
+     - ``grant_trace.rst``
+   * - bench-checks-1
+     - 3a13216
+     - bench, coverage, mutants, gatesim, power, IR and record checks of both configurations with the new bench (layouts of signoff-5), all passed
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not rerun
+     - power 46.33 (base), 46.36 (revision) mW
+     - ``grant_trace.rst``
+   * - record-1
+     - 3a13216
+     - power check of both configurations with ``--record``, ``power_mw`` renewed in ``runs/signoff.csv``
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not rerun
+     - power 46.33 (base), 46.36 (revision) mW
+     - ``grant_trace.rst``

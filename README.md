@@ -48,20 +48,21 @@ signoff-4 (revision, commit 623e387, after the name fix of 1de20f2 described in
 | Cells | about 48,000 | 48,770 logic cells; synth-19, 607faef | 274 added (limit 300), 0 moved (limit 1,300), 529 nets rerouted; signoff-4 |
 | Outline | 24,250 to 24,500 um2 die | 24,497 um2 (184.41 x 132.84 um), 56.6% utilization; signoff-3 | the same outline, 56.8%; signoff-4 |
 | DRC and LVS | no error beyond a stock block's | pass; signoff-3 | pass, 0 router violations; signoff-4 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.5%, 98.4%; 30 of 30, 20 of 20; signoff-3 | 99.5%, 99.2%; 30 of 30, 20 of 20; signoff-4 |
-| Grant trace against the model | every cycle of the sustained workload and of every random run | no mismatch in 1.3 M grants; 15 of 110 RTL runs and 1 of 3 netlist runs end on the bench's drain time-out; grant-trace-1 | no mismatch in 1.3 M grants; 18 of 110 RTL runs end on the drain time-out; grant-trace-1 |
-| Power at TT on the workload (no limit) | | 46.34 mW, 36.07 mW of it the macros' specified figures; signoff-3 | 46.35 mW; signoff-4 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.5%, 98.4%; 30 of 30, 20 of 20; bench-checks-1, 3a13216 | 99.5%, 99.2%; 30 of 30, 20 of 20; bench-checks-1 |
+| Grant trace against the model | every cycle of the sustained workload and of every random run | 110 of 110 RTL runs and 10 of 10 netlist runs pass, no mismatch in 1.41 M grants; grant-trace-2, 3a13216 | 110 of 110 RTL runs and 10 of 10 netlist runs pass, no mismatch in 1.41 M grants; grant-trace-2 |
+| Power at TT on the workload (no limit) | | 46.33 mW, 36.07 mW of it the macros' specified figures; bench-checks-1 | 46.36 mW; bench-checks-1 |
 
 The equivalence of the revision's final netlist with its resynthesized RTL, and with the RTL, is
 proved by the sign-off command's equiv and rtl checks.
 
-Open items:
+Open items: none, and `signoff/pending` is empty. In run grant-trace-2 every run of the grant-trace
+regression passed: 100 random and 10 workload seeds on the RTL of the base, of the revision and of
+the revision with its rule held off, and random seeds 1 to 10 on both final netlists, whose traces
+equal the RTL's in every cycle ([runs/grant_trace.rst](runs/grant_trace.rst)). The 49 drain
+time-outs of grant-trace-1 were a fault of the testbench, whose drain now ends on progress.
 
-- Grant-trace regression (run grant-trace-1, [runs/grant_trace.rst](runs/grant_trace.rst)): 49 of
-  336 runs end on the testbench's own drain time-out of 6,000 cycles, with no mismatch against the
-  model before it (15 base, 18 revision and 15 held-off RTL runs, one base netlist run). The
-  backlog is host responses, taken one a cycle, or requests waiting for credits. The drain limit of
-  the base testbench would have to follow the backlog; it is not changed, so these runs stay failing.
+Known weaknesses and later work:
+
 - Hold repair area (finding F-2, run hold-1, [runs/hold_repair.rst](runs/hold_repair.rst)): 7,026 of
   the base's 65,038 cells (484 um2, about 3% of the logic's power, estimate) come from hold repair
   with a 10 ps margin; 2,530 sit on shift links between chain neighbours under different clock gates.
@@ -76,6 +77,10 @@ Open items:
   whenever the priority is armed.
 - Slack and power on paths through the register-file macros rest on their typical-only Liberty, so
   those figures are estimates.
+- The testbench's drain fails after 269 cycles without progress, a limit taken from its own longest
+  response latency, credit delay and issue latency. A design stall shorter than that, repeated, is
+  caught only by the drain's bound from its backlog, which was at least 2.5 times the longest drain
+  in grant-trace-2.
 
 Records of each run are in [runs/](runs/runs.rst).
 
@@ -128,7 +133,8 @@ run on the placed DEF. Other targets:
 | `make eco-trial` | trial synthesis of the snoop-priority change against the base (the plan's estimate) |
 | `make eco-gds` | the snoop-priority revision as an ECO on the routed base, to GDS, into `build/eco/pnr/` |
 | `make eco-checks`, `eco-loop-report` | the project's own checks on the revision, and its override-stage slack |
-| `make regress`, `regress-ci` | the grant-trace regression over 100 seeds on both revisions, or 5 runs each for CI |
+| `make regress`, `regress-ci` | the grant-trace regression over 100 random and 10 workload seeds on both revisions and 10 seeds on both final netlists, or 5 RTL runs each for CI |
+| `make regress-cases`, `drain-cases` | spoiled traces that the comparison must reject, and spoiled hosts that the testbench's drain must catch |
 | `make handoff`, `handoff-eco` | the hand-off views of either revision, once it is signed off; `handoff-check` times them |
 | `make signoff` | both revisions to GDS, the project's own checks on both and both sign-off configurations (111 minutes in run signoff-5) |
 
