@@ -86,11 +86,12 @@ differ in the same cycle as the outputs or later.
 Run grant-trace-2
 -----------------
 
-Grant-trace-2 ran at commit 3a13216 (``make regress REGRESS_JOBS=8``, 3 minutes after the bench
-builds). It judged the final netlists of run signoff-5, which ``make signoff`` had built from a clean
-checkout (``build/pnr/final.v`` 1ab14e0c9c055413, ``build/eco/pnr/final.v`` 6086b22f1721fac8). The
-revision's RTL patch is unchanged (e6a71149924facc6), and its bench patch was regenerated for the
-new line numbers of the base bench with the same lines (66301d53782c0ac0).
+Grant-trace-2 ran on the files of commit 3a13216 (``make regress REGRESS_JOBS=8``, 3 minutes after
+the bench builds), and was repeated with the same figures at commit e2a4654 with a clean working
+tree. It judged final netlists equal to those that ``make signoff`` built from a clean checkout in
+run signoff-5 (``build/pnr/final.v`` 1ab14e0c9c055413, ``build/eco/pnr/final.v`` 6086b22f1721fac8).
+The revision's RTL patch is unchanged (e6a71149924facc6), and its bench patch was regenerated for
+the new line numbers of the base bench with the same lines (bf6d7f0e9e324324).
 
 What changed in the bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~
