@@ -1,12 +1,14 @@
 # GRANT-TRACE REGRESSION
 # The random test over many seeds on the RTL of both revisions, each against its own model, and over a
-# few seeds on both final netlists. Every run writes its grant trace, and the traces of the two
-# revisions are then compared run by run. The revision's RTL also runs on the base bench with its
-# priority held off, where it must match the base model and the base's trace in every cycle.
+# few random seeds and a workload seed on both final netlists. Every run writes its grant trace, and
+# the traces of the two revisions are then compared run by run. The revision's RTL also runs on the
+# base bench with its priority held off, where it must match the base model and the base's trace in
+# every cycle.
 REGRESS_DIR ?= build/regress
 REGRESS_SEEDS ?= 100
 REGRESS_WORKLOAD_SEEDS ?= 10
 REGRESS_NETLIST_SEEDS ?= 10
+REGRESS_NETLIST_WORKLOAD_SEEDS ?= 1
 REGRESS_JOBS ?= 8
 REGRESS_TIMEOUT ?= 300
 VERILATOR ?= verilator
@@ -67,7 +69,7 @@ regress-netlist-lists: $(REGRESS_CELLS) $(ECO_TB)
 # failed run, and the target fails if either step does. Each netlist run must also equal the same
 # revision's RTL run of its seed in every cycle.
 REGRESS_RTL_RUNS = random:1-$(REGRESS_SEEDS) workload:1-$(REGRESS_WORKLOAD_SEEDS)
-REGRESS_NETLIST_RUNS = random:1-$(REGRESS_NETLIST_SEEDS)
+REGRESS_NETLIST_RUNS = random:1-$(REGRESS_NETLIST_SEEDS) workload:1-$(REGRESS_NETLIST_WORKLOAD_SEEDS)
 
 define regress_run
 	SIM=$(SIM) python3 scripts/grant_regress.py --out $(REGRESS_DIR) --jobs $(REGRESS_JOBS) \

@@ -133,7 +133,7 @@ run on the placed DEF. Other targets:
 | `make eco-trial` | trial synthesis of the snoop-priority change against the base (the plan's estimate) |
 | `make eco-gds` | the snoop-priority revision as an ECO on the routed base, to GDS, into `build/eco/pnr/` |
 | `make eco-checks`, `eco-loop-report` | the project's own checks on the revision, and its override-stage slack |
-| `make regress`, `regress-ci` | the grant-trace regression over 100 random and 10 workload seeds on both revisions and 10 seeds on both final netlists, or 5 RTL runs each for CI |
+| `make regress`, `regress-ci` | the grant-trace regression over 100 random and 10 workload seeds on both revisions and 10 random and 1 workload seed on both final netlists, or 5 RTL runs each for CI |
 | `make regress-cases`, `drain-cases` | spoiled traces that the comparison must reject, and spoiled hosts that the testbench's drain must catch |
 | `make handoff`, `handoff-eco` | the hand-off views of either revision, once it is signed off; `handoff-check` times them |
 | `make signoff` | both revisions to GDS, the project's own checks on both and both sign-off configurations (111 minutes in run signoff-5) |
