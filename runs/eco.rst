@@ -269,6 +269,33 @@ row.
    SIGNOFF PASS langur_d2h_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS langur_d2h: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Release 1.0.1 (commit 23b498d) changes only the testbench, the grant-trace regression, the run
+records and the recorded power. Run signoff-6 is the whole ``make signoff`` from a clean checkout of
+23b498d with an empty build folder, in 100 minutes at ``-j 8`` (a CI run shared the machine for 26
+of them). Both configurations passed, with the figures of signoff-5 (setup +150.5 and +77.1 ps at
+SS, hold +5.8 ps at FF, power 46.329 and 46.356 mW), and the project's own checks passed on both
+revisions:
+
+.. code-block:: text
+
+   SIGNOFF PASS langur_d2h_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS langur_d2h: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   pass scan: 7920 flops on 8 chains (base), 7926 (revision); scan flush: 0 failures on both
+   reset check: 13 control ports over 200 cycles after 16 reset cycles, 0 unknown (both netlists)
+   slvt share: pass, 2.4% (base) and 2.6% (revision) against a limit of 25%
+
+Both final DEFs are byte for byte those of signoff-5 (SHA-256 36f491a96aac0de0 for the base and
+e5addbf8e6d26f3f for the revision, first 16 hex digits). In the same checkout the grant-trace
+regression passed on the final netlists (grant-trace-3), and ``signoff run --release`` then passed
+on both configurations, the base in 48 minutes (release-5, 29 checks passed) and the revision in 44
+(release-6, 30 checks passed). Each run's figures equal its row of ``runs/signoff.csv`` at the
+precision that the run prints, and its record check passed 17 of 17 items:
+
+.. code-block:: text
+
+   SIGNOFF PASS langur_d2h: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS langur_d2h_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Unit bench of the level
 -----------------------
 

@@ -4,9 +4,10 @@ Grant-trace regression and revision comparison
 The grant trace (``trace_valid``, ``trace_engine``, ``trace_merge``) is compared with the reference
 model in every cycle of every bench run. The grant-trace regression repeats the random test over many
 seeds on both revisions, each against its own model, and compares the base trace with the
-snoop-priority revision's trace on the same stimulus. Run grant-trace-2 is the current one. It ran
-with the bench whose drain follows progress, and every run passed. Run grant-trace-1 is kept below
-with its 49 drain time-outs.
+snoop-priority revision's trace on the same stimulus. Run grant-trace-3 is the current one: the
+regression of release 1.0.1, on the final netlists that ``make signoff`` built from a clean checkout
+of the release commit. Every run passed, as in grant-trace-2, which first ran with the bench whose
+drain follows progress. Run grant-trace-1 is kept below with its 49 drain time-outs.
 
 Run grant-trace-1 ran on commit cba40b1, with the revision's bench patch as committed later in
 7d574f7 and the regression's own files in the working tree. The inputs were these (first 16 hex
@@ -43,7 +44,8 @@ one single-threaded process, at most eight at a time:
   (``tb/snoop_priority_off.sv``), so that the rule never fires
 
 The random test runs with seeds 1 to 100 and the workload test with seeds 1 to 10. The random test
-also runs with seeds 1 to 10 on both final netlists in the simulator (1 to 3 in grant-trace-1), with the kit cell models of
+also runs with seeds 1 to 10 on both final netlists in the simulator (1 to 3 in grant-trace-1), and
+the workload test with seed 1 (since grant-trace-3), with the kit cell models of
 ``scripts/cell_models.py`` and ``scan_en`` held at 0 by the bench. ``tb/trace_dump.sv`` is bound
 into the bench and writes one line a cycle: the trace, the revision model's priority grants, and a
 hash of the bench's inputs and of the design's outputs. ``scripts/grant_regress.py`` judges each
@@ -82,6 +84,144 @@ The revision's bench patch only adds lines to ``tb/langur_d2h_tb.sv``: one more 
 message, the ``snoop_priority`` test and its case item. The random and workload tests draw the same
 stimulus as in the base bench, which the input hashes confirm: in all 113 pairs the inputs first
 differ in the same cycle as the outputs or later.
+
+Run grant-trace-3
+-----------------
+
+Grant-trace-3 is the regression of release 1.0.1. It ran at commit 23b498d in a clean checkout with
+an empty build folder, right after that checkout's ``make signoff`` (run signoff-6), on the final
+netlists that run built (``make regress REGRESS_JOBS=6``, 15 minutes with the bench builds, beside
+the release run of the base). Its summary names the inputs (first 16 hex digits of their SHA-256)::
+
+    commit 23b498d21de5
+    sha256 e6a71149924facc6  eco/snoop_priority.patch
+    sha256 bf6d7f0e9e324324  eco/snoop_priority_bench.patch
+    sha256 1ab14e0c9c055413  build/pnr/final.v
+    sha256 6086b22f1721fac8  build/eco/pnr/final.v
+
+The netlists are byte for byte those of signoff-5 that grant-trace-2 judged. Commit 23b498d adds one
+thing to the bench runs of grant-trace-2: the workload test with seed 1 on both final netlists
+(``REGRESS_NETLIST_WORKLOAD_SEEDS``), which grant-trace-2 had listed as not run. The bench and the
+RTL are those of grant-trace-2.
+
+.. list-table:: Bench against its own model (run grant-trace-3)
+   :header-rows: 1
+
+   * - Revision
+     - View
+     - Test
+     - Seeds
+     - Passed
+     - Failed
+     - Grants compared
+   * - base, snoop priority, snoop priority held off
+     - RTL
+     - random
+     - 1-100
+     - 100 each
+     - 0
+     - as in grant-trace-2
+   * - base, snoop priority, snoop priority held off
+     - RTL
+     - workload
+     - 1-10
+     - 10 each
+     - 0
+     - as in grant-trace-2
+   * - base
+     - netlist
+     - random
+     - 1-10
+     - 10
+     - 0
+     - 111,273
+   * - base
+     - netlist
+     - workload
+     - 1
+     - 1
+     - 0
+     - 7,451
+   * - snoop priority
+     - netlist
+     - random
+     - 1-10
+     - 10
+     - 0
+     - 112,950
+   * - snoop priority
+     - netlist
+     - workload
+     - 1
+     - 1
+     - 0
+     - 7,451
+   * - all
+     -
+     -
+     -
+     - 352 of 352
+     - 0
+     - 4,132,573
+
+.. list-table:: Trace comparisons (run grant-trace-3)
+   :header-rows: 1
+
+   * - Pair
+     - Runs
+     - Runs whose traces differ
+     - Pairs that pass
+     - Grants compared
+     - Priority grants (moved)
+   * - base against revision, RTL, random 1-100 and workload 1-10
+     - 110
+     - 110
+     - 110
+     - 38,901
+     - 29,038 (25,914)
+   * - base against revision held off, same runs
+     - 110
+     - 0
+     - 110
+     - 1,296,819
+     - none
+   * - base against revision, netlists, random 1-10 and workload 1
+     - 11
+     - 11
+     - 11
+     - 2,594
+     - 2,486 (2,209)
+   * - base RTL against base netlist, random 1-10 and workload 1
+     - 11
+     - 0
+     - 11
+     - 118,724
+     - none
+   * - revision RTL against revision netlist, random 1-10 and workload 1
+     - 11
+     - 0
+     - 11
+     - 120,401
+     - 2,486 (2,209)
+
+The RTL figures equal those of grant-trace-2 in every column. In each of the 11 netlist pairs the
+first difference falls in the same cycle as in the RTL pair of the same seed (cycles 60 to 2,944;
+cycle 377 for workload seed 1). The workload run on each netlist kept 900.09 million grants a second,
+granted in every cycle of its 6,000-cycle window, and drained in 1,097 cycles against a bound of
+3,380 (base) and in 1,095 against 3,378 (revision), with at most 2 cycles without progress. The
+revision's netlist gave 7 priority grants in that run, all against age order.
+
+In the same checkout, ``make regress-cases drain-cases`` then passed (6.5 minutes): the four spoiled
+traces were rejected, and both spoiled hosts failed the drain with the lines shown under
+grant-trace-2, to the cycle.
+
+Not run or not checked in grant-trace-3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The netlists ran random seeds 1 to 10 and workload seed 1. Random seeds 11 to 100 and workload
+  seeds 2 to 10 ran on the RTL alone.
+- The rule is not held off on the netlists, for the reason given under grant-trace-1.
+- The stall limit and the Verilator start state are as in grant-trace-2.
 
 Run grant-trace-2
 -----------------

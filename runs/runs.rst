@@ -328,3 +328,43 @@ named in the last column gives the cause and the fix.
      - not rerun
      - power 46.33 (base), 46.36 (revision) mW
      - ``grant_trace.rst``
+   * - signoff-6
+     - 23b498d
+     - ``make signoff`` from a clean checkout of release 1.0.1, both revisions to GDS and both configurations, SIGNOFF PASS on both, final DEFs equal to signoff-5
+     - +150.5 (base), +77.1 (revision) at SS
+     - 0
+     - +5.8 at FF
+     - none
+     - 0
+     - 24,497 die
+     - ``eco.rst``
+   * - grant-trace-3
+     - 23b498d
+     - the regression on the netlists of signoff-6, with workload seed 1 on both netlists, then the spoiled traces and hosts
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 352 of 352 runs passed
+     - ``grant_trace.rst``
+   * - release-5
+     - 23b498d
+     - signoff run --release on the base (layout of signoff-6), SIGNOFF PASS
+     - +150.5 at SS
+     - 0
+     - +5.8 at FF
+     - none
+     - 0
+     - 24,497 die
+     - ``eco.rst``
+   * - release-6
+     - 23b498d
+     - signoff run --release on the revision (layout of signoff-6), SIGNOFF PASS
+     - +77.1 at SS
+     - 0
+     - +5.8 at FF
+     - none
+     - 0
+     - 24,497 die
+     - ``eco.rst``

@@ -27,13 +27,13 @@ Two revisions ship, alike at the ports, pins, outline and power grid (see
 
 ## Targets and results
 
-Both revisions are signed off. A whole `make signoff` from a clean checkout of commit 818690b (run
-signoff-5) rebuilt both revisions to GDS, ran the project's own checks on both final netlists and
-layouts, and gave SIGNOFF PASS on the base (29 checks passed) and on the revision (30). Its figures
-(slack, power, area, cells, bench rate) equal the recorded rows in `runs/signoff.csv`, and its final
-DEFs are byte for byte those of the runs named in the table: signoff-3 (base, commit c447b92) and
-signoff-4 (revision, commit 623e387, after the name fix of 1de20f2 described in
-[runs/eco.rst](runs/eco.rst)).
+Both revisions are signed off. A whole `make signoff` from a clean checkout of release 1.0.1
+(commit 23b498d, run signoff-6) rebuilt both revisions to GDS, ran the project's own checks on both
+final netlists and layouts, and gave SIGNOFF PASS on the base (29 checks passed) and on the revision
+(30). Its figures (slack, power, area, cells, bench rate) equal the recorded rows in
+`runs/signoff.csv`, and its final DEFs are byte for byte those of run signoff-5 and of the runs
+named in the table: signoff-3 (base, commit c447b92) and signoff-4 (revision, commit 623e387, after
+the name fix of 1de20f2 described in [runs/eco.rst](runs/eco.rst)).
 
 | Target | Limit | Base | Snoop priority |
 |---|---|---|---|
@@ -49,17 +49,18 @@ signoff-4 (revision, commit 623e387, after the name fix of 1de20f2 described in
 | Outline | 24,250 to 24,500 um2 die | 24,497 um2 (184.41 x 132.84 um), 56.6% utilization; signoff-3 | the same outline, 56.8%; signoff-4 |
 | DRC and LVS | no error beyond a stock block's | pass; signoff-3 | pass, 0 router violations; signoff-4 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 99.5%, 98.4%; 30 of 30, 20 of 20; bench-checks-1, 3a13216 | 99.5%, 99.2%; 30 of 30, 20 of 20; bench-checks-1 |
-| Grant trace against the model | every cycle of the sustained workload and of every random run | 110 of 110 RTL runs and 10 of 10 netlist runs pass, no mismatch in 1.41 M grants; grant-trace-2, 3a13216 | 110 of 110 RTL runs and 10 of 10 netlist runs pass, no mismatch in 1.41 M grants; grant-trace-2 |
+| Grant trace against the model | every cycle of the sustained workload and of every random run | 110 of 110 RTL runs and 11 of 11 netlist runs pass, no mismatch in 1.42 M grants; grant-trace-3, 23b498d | 110 of 110 RTL runs and 11 of 11 netlist runs pass, no mismatch in 1.42 M grants; grant-trace-3 |
 | Power at TT on the workload (no limit) | | 46.33 mW, 36.07 mW of it the macros' specified figures; bench-checks-1 | 46.36 mW; bench-checks-1 |
 
 The equivalence of the revision's final netlist with its resynthesized RTL, and with the RTL, is
 proved by the sign-off command's equiv and rtl checks.
 
-Open items: none, and `signoff/pending` is empty. In run grant-trace-2 every run of the grant-trace
+Open items: none, and `signoff/pending` is empty. In run grant-trace-3 every run of the grant-trace
 regression passed: 100 random and 10 workload seeds on the RTL of the base, of the revision and of
-the revision with its rule held off, and random seeds 1 to 10 on both final netlists, whose traces
-equal the RTL's in every cycle ([runs/grant_trace.rst](runs/grant_trace.rst)). The 49 drain
-time-outs of grant-trace-1 were a fault of the testbench, whose drain now ends on progress.
+the revision with its rule held off, and random seeds 1 to 10 and workload seed 1 on both final
+netlists of signoff-6, whose traces equal the RTL's in every cycle
+([runs/grant_trace.rst](runs/grant_trace.rst)). The 49 drain time-outs of grant-trace-1 were a
+fault of the testbench, whose drain now ends on progress (first run clean in grant-trace-2).
 
 Known weaknesses and later work:
 
@@ -80,16 +81,45 @@ Known weaknesses and later work:
 - The testbench's drain fails after 269 cycles without progress, a limit taken from its own longest
   response latency, credit delay and issue latency. A design stall shorter than that, repeated, is
   caught only by the drain's bound from its backlog, which was at least 2.5 times the longest drain
-  in grant-trace-2.
+  in grant-trace-2 and grant-trace-3.
 
 Records of each run are in [runs/](runs/runs.rst).
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit 52bfb69. Later commits change only documents and run records. A clean
-checkout of 818690b gave SIGNOFF PASS on both revisions in one whole `make signoff` (signoff-5).
-The same checkout, advanced to 52bfb69 with a clean working tree, then passed `signoff run
---release`, which fails on any open item, on the layouts of that run. `signoff/pending` is empty.
+Release 1.0.1 is commit 23b498d. It carries the layouts, constraints, RTL and ECO scripts of
+release 1.0 unchanged; since 52bfb69 only the testbench, the grant-trace regression, the run
+records and the recorded power of `runs/signoff.csv` (renewed in run record-1 after the workload's
+stimulus changed) have changed. The testbench's drain now ends on progress, each random value is
+drawn in a statement of its own, and the bench's engines wait for a free tag, which cleared the 49
+failed runs of grant-trace-1.
+
+From a clean checkout of 23b498d with an empty build folder, one whole `make signoff` (signoff-6)
+gave SIGNOFF PASS on both revisions, and the project's own checks passed on both (floorplan, scan
+flush of all 8 chains, four-state reset simulation with 0 unknown, SLVT 2.4% and 2.6%). Both final
+DEFs equal those of signoff-5 by SHA-256, so the layouts are the released ones:
+
+| Revision | Final DEF, SHA-256 (signoff-5 and signoff-6) |
+|---|---|
+| Base | 36f491a96aac0de00efa394ffaef428010ed6c77a3ec233455085beec64c9c5a |
+| Snoop priority | e5addbf8e6d26f3f741ddac90666bebfd408e5fcfd73feaeaec2f27c0a734699 |
+
+In the same checkout the grant-trace regression passed on those netlists (grant-trace-3, 352 of 352
+runs), and then `signoff run --release` passed on both configurations:
+
+| Revision | `make signoff` (23b498d) | `signoff run --release` (23b498d) |
+|---|---|---|
+| Base | signoff-6: SIGNOFF PASS, 29 checks passed | release-5: SIGNOFF PASS, 29 checks passed |
+| Snoop priority | signoff-6: SIGNOFF PASS, 30 checks passed | release-6: SIGNOFF PASS, 30 checks passed |
+
+CI (`.ci/run`, with an empty HOME) passed on a clean checkout of 23b498d in 26 minutes.
+
+## Release 1.0 (previous)
+
+Release 1.0 is commit 52bfb69. A clean checkout of 818690b gave SIGNOFF PASS on both revisions in
+one whole `make signoff` (signoff-5). The same checkout, advanced to 52bfb69 with a clean working
+tree, then passed `signoff run --release`, which fails on any open item, on the layouts of that run.
+`signoff/pending` was empty.
 
 | Revision | `make signoff` (818690b) | `signoff run --release` (52bfb69) |
 |---|---|---|
@@ -136,7 +166,7 @@ run on the placed DEF. Other targets:
 | `make regress`, `regress-ci` | the grant-trace regression over 100 random and 10 workload seeds on both revisions and 10 random and 1 workload seed on both final netlists, or 5 RTL runs each for CI |
 | `make regress-cases`, `drain-cases` | spoiled traces that the comparison must reject, and spoiled hosts that the testbench's drain must catch |
 | `make handoff`, `handoff-eco` | the hand-off views of either revision, once it is signed off; `handoff-check` times them |
-| `make signoff` | both revisions to GDS, the project's own checks on both and both sign-off configurations (111 minutes in run signoff-5) |
+| `make signoff` | both revisions to GDS, the project's own checks on both and both sign-off configurations (100 minutes in run signoff-6, 26 of them beside a CI run) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand (`ln -s /var/cache/langur/build build`).
 A stage is redone when the content of its inputs changes.
