@@ -296,6 +296,10 @@ precision that the run prints, and its record check passed 17 of 17 items:
    SIGNOFF PASS langur_d2h: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS langur_d2h_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Release 1.0 still builds from its own commit: in run rebuild-1, ``make gds eco-gds`` in a clean
+checkout of 52bfb69 with an empty build folder rebuilt both layouts in 9 minutes, and both final
+DEFs equal those of signoff-5 and signoff-6 by SHA-256.
+
 Unit bench of the level
 -----------------------
 

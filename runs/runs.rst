@@ -368,3 +368,13 @@ named in the last column gives the cause and the fix.
      - 0
      - 24,497 die
      - ``eco.rst``
+   * - rebuild-1
+     - 52bfb69
+     - ``make gds eco-gds`` from a clean checkout of release 1.0 with an empty build folder, final DEFs equal to signoff-5 and signoff-6 by SHA-256
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not checked
+     - 24,497 die
+     - ``eco.rst``

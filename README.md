@@ -119,7 +119,9 @@ CI (`.ci/run`, with an empty HOME) passed on a clean checkout of 23b498d in 26 m
 Release 1.0 is commit 52bfb69. A clean checkout of 818690b gave SIGNOFF PASS on both revisions in
 one whole `make signoff` (signoff-5). The same checkout, advanced to 52bfb69 with a clean working
 tree, then passed `signoff run --release`, which fails on any open item, on the layouts of that run.
-`signoff/pending` was empty.
+`signoff/pending` was empty. Release 1.0 still builds from its own commit: a clean checkout of
+52bfb69 with an empty build folder rebuilt both layouts (`make gds eco-gds`, run rebuild-1, 9
+minutes), and both final DEFs equal those of signoff-5 and signoff-6 by SHA-256.
 
 | Revision | `make signoff` (818690b) | `signoff run --release` (52bfb69) |
 |---|---|---|
