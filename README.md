@@ -87,10 +87,10 @@ Records of each run are in [runs/](runs/runs.rst).
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit 23b498d. It carries the layouts, constraints, RTL and ECO scripts of
-release 1.0 unchanged; since 52bfb69 only the testbench, the grant-trace regression, the run
-records and the recorded power of `runs/signoff.csv` (renewed in run record-1 after the workload's
-stimulus changed) have changed. The testbench's drain now ends on progress, each random value is
+Release 1.0.1 is commit 23b498d; later commits change only documents and run records. It carries
+the layouts, constraints, RTL and ECO scripts of release 1.0 unchanged; since 52bfb69 only the
+testbench, the grant-trace regression, the run records and the recorded power of `runs/signoff.csv`
+(renewed in run record-1 after the workload's stimulus changed) have changed. The testbench's drain now ends on progress, each random value is
 drawn in a statement of its own, and the bench's engines wait for a free tag, which cleared the 49
 failed runs of grant-trace-1.
 
