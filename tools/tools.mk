@@ -2,6 +2,7 @@ SYNTH = gatesyn
 PNR = laypnr
 SIM = poppy
 EQUIV = eqcheck
+PNR_OPTIONS = tools/layout_options.tcl
 
 # SYNTHESIS
 SYNTH_DIR = build/synth
