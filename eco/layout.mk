@@ -40,7 +40,8 @@ $(ECO_CARRY_DIR)/edits.tcl: build/stamps/eco-carry
 # The routed base is read, the carried cells are placed and repaired with every base cell locked,
 # and the nets that changed are routed again. Fill, netlist and GDS follow as in the base flow.
 ECO_PNR_DIR = $(ECO_DIR)/pnr
-ECO_PNR_ENV = BASE_DIR=$(PNR_DIR) EDITS=$(ECO_CARRY_DIR)/edits.tcl PNR_DIR=$(ECO_PNR_DIR) SDC=$(PNR_SDC)
+ECO_PNR_ENV = BASE_DIR=$(PNR_DIR) EDITS=$(ECO_CARRY_DIR)/edits.tcl PNR_DIR=$(ECO_PNR_DIR) SDC=$(PNR_SDC) \
+  PNR_OPTIONS=$(PNR_OPTIONS)
 ECO_PNR_COMMON = $(PNR_COMMON) eco/settings.tcl
 
 define eco_stage

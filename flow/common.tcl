@@ -228,7 +228,17 @@ proc report_corners {stage} {
       set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     }
   }
-  lappend fields cell_area_um2 $area runtime_s [expr {[clock seconds] - $stage_start}]
+  set hold_cells 0
+  set hold_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match HB* [$master getName]]} {
+      incr hold_cells
+      set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+  }
+  lappend fields cell_area_um2 $area hold_cells $hold_cells hold_area_um2 $hold_area
+  lappend fields runtime_s [expr {[clock seconds] - $stage_start}]
   set line "summary $stage:"
   foreach {name value} $fields {
     append line [format " %s %.1f" $name $value]
@@ -288,4 +298,256 @@ proc loop_clock_pins {} {
   set pins [lsort -unique $pins]
   puts "override stage: [llength $pins] registers held to the reserve"
   return $pins
+}
+
+# Late arrival of the rising clock edge at a pin, in ps, at one corner of a session with several.
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin] at $corner"
+  }
+  return $late
+}
+
+# SCAN CHAINS
+# Every scan flop by the clock of its chains. A register that is no scan flop, or a scan flop
+# without a scan clock, stops the flow.
+proc scan_domains {} {
+  global scan_chains
+  set block [ord::get_db_block]
+  set domain {}
+  foreach clock [dict keys $scan_chains] {
+    foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered] {
+      set inst [$block findInst [get_full_name $cell]]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[dict exists $domain $inst]} {
+        error "[$inst getName] is clocked by [dict get $domain $inst] and $clock"
+      }
+      dict set domain $inst $clock
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && ![dict exists $domain $inst]} {
+      error "scan flop [$inst getName] has no scan clock"
+    }
+    if {[dict exists $domain $inst] && ![string match SDFH* $master]} {
+      error "register [$inst getName] ($master) is not a scan flop"
+    }
+  }
+  return $domain
+}
+
+# Flops that sample an asynchronous input, which no chain may end on
+proc synchronizer_first_stages {domain} {
+  global async_inputs
+  set block [ord::get_db_block]
+  set first_stages {}
+  foreach port $async_inputs {
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $domain $inst]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            dict set first_stages $inst 1
+          }
+        } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $first_stages
+}
+
+proc scan_output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Connects every chain {clock flops} in the order given. Buffers at the scan ports stay, and buffers
+# that fed only SI pins of the old order are removed with their nets.
+proc stitch_chains {chains} {
+  set block [ord::get_db_block]
+  foreach chain [dict keys $chains] {
+    foreach inst [lindex [dict get $chains $chain] 1] {
+      set si [$inst findITerm SI]
+      if {[$si getNet] ne "NULL"} {
+        $si disconnect
+      }
+    }
+  }
+
+  foreach chain [lsort -integer [dict keys $chains]] {
+    lassign [dict get $chains $chain] clock flops
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      error "scan ports of chain $chain are missing"
+    }
+
+    # The chain's head is the last net of the input's buffers.
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $scan_in connect $net
+    }
+    while {1} {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] != 1} {
+        break
+      }
+      set buffer [[lindex $loads 0] getInst]
+      if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+        break
+      }
+      set net [[$buffer findITerm Y] getNet]
+    }
+    foreach inst $flops {
+      [$inst findITerm SI] connect $net
+      set net [scan_output_net $inst]
+    }
+
+    # The tail joins the output's buffer, or the port itself; a tie cell left with no load goes.
+    set old [$scan_out getNet]
+    set tail $scan_out
+    if {$old ne "NULL"} {
+      set driver [driver_of $old]
+      if {$driver ne "NULL" && [llength [$old getITerms]] == 1 && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        set tail [[$driver getInst] findITerm A]
+        set old [$tail getNet]
+      }
+    }
+    if {$old ne "NULL"} {
+      $tail disconnect
+      set loads [llength [$old getBTerms]]
+      foreach iterm [$old getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        foreach iterm [$old getITerms] {
+          if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$iterm getInst]
+          }
+        }
+        if {[llength [$old getITerms]] == 0} {
+          odb::dbNet_destroy $old
+        }
+      }
+    }
+    $tail connect $net
+  }
+
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set loads [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set found 1
+      }
+    }
+  }
+  return $removed
+}
+
+proc write_chain_file {chains path generator} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  file mkdir [file dirname $path]
+  set channel [open $path w]
+  puts $channel "# Generated by $generator; do not edit."
+  puts $channel "# chain CHAIN CLOCK FLOPS PARITY: PARITY 1 means scan_out shows the complement of what was shifted in."
+  puts $channel "# flop CHAIN POSITION INSTANCE, position 0 next to scan_in."
+  foreach chain [lsort -integer [dict keys $chains]] {
+    lassign [dict get $chains $chain] clock flops
+    puts $channel "chain $chain $clock [llength $flops] [expr {[llength $flops] % 2}]"
+    set length 0
+    set previous {}
+    foreach inst $flops {
+      lassign [$inst getLocation] x y
+      if {$previous ne ""} {
+        set length [expr {$length + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+      }
+      set previous [list $x $y]
+    }
+    puts [format "scan stitch: chain %d on %s, %d flops, %.0f um between flops" $chain $clock [llength $flops] \
+      [expr {$length / double($dbu)}]]
+  }
+  foreach chain [lsort -integer [dict keys $chains]] {
+    set position 0
+    foreach inst [lindex [dict get $chains $chain] 1] {
+      puts $channel "flop $chain $position [string map {\\ {}} [$inst getName]]"
+      incr position
+    }
+  }
+  close $channel
+}
+
+# Detailed routing with its antenna and violation counts. The router mends antenna violations itself,
+# with bridges, since the kit has no diode cell. Violations are only counted here, since sign-off
+# reruns the router's checker.
+proc route_in_detail {stage} {
+  global route_layers pnr_dir
+  lassign $route_layers bottom top
+  set drc_report $pnr_dir/reports/${stage}_drc.rpt
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+
+  set antennas [check_antennas -report_file $pnr_dir/reports/${stage}_antennas.rpt]
+  if {$antennas > 0} {
+    error "$antennas antenna violations after detailed routing"
+  }
+  if {![file exists $drc_report]} {
+    error "the router wrote no violation report"
+  }
+  set text [read_file $drc_report]
+  set markers [regexp -all -line {^\s*violation type} $text]
+  if {$markers == 0 && [string trim $text] ne ""} {
+    error "no violation could be counted in $drc_report"
+  }
+  puts "$stage: $markers router violations, $antennas antenna violations"
 }

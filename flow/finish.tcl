@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage route
+open_stage [setting_from_env FINISH_STAGE route]
 
 # FILL
 filler_placement $fill_cells

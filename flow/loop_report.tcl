@@ -5,7 +5,7 @@ set parasitics [setting_from_env LOOP_PARASITICS global_route]
 set reserve 110
 
 # From the clock tree on, the constraints propagate the built clocks
-set ::clock_tree_built [expr {$stage in {cts global_route route final}}]
+set ::clock_tree_built [expr {$stage in {cts global_route route post_route final}}]
 open_stage $stage
 
 if {$parasitics eq "extracted"} {

@@ -15,16 +15,16 @@ read_sdc $sdc_file
 global_route -start_incremental
 repair_design
 
-# The override stage's paths are held to the reserve for the late change.
+# The override stage's paths are held to the reserve for the late change, and hold repair keeps it.
 set loop_pins [loop_clock_pins]
 set_clock_uncertainty -setup $loop_uncertainty $loop_pins
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-unset_clock_uncertainty -setup $loop_pins
 
 # The shift paths get hold repair with scan enable freed, as after the clock tree.
 unset_case_analysis [get_ports $scan_enable]
 set_false_path -from [get_ports $scan_enable]
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization {*}$hold_repair_options
+unset_clock_uncertainty -setup $loop_pins
 read_sdc $sdc_file
 buffer_bare_inputs
 detailed_placement
@@ -45,37 +45,15 @@ if {$setup < $route_setup_floor || $hold < $route_hold_floor} {
 }
 
 # DETAILED ROUTE
-lassign $route_layers bottom top
-set drc_report $pnr_dir/reports/route_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
-
-# ANTENNAS
-# The router mends antenna violations itself, with bridges, since the kit has no diode cell.
-set antennas [check_antennas -report_file $pnr_dir/reports/antennas.rpt]
-if {$antennas > 0} {
-  error "$antennas antenna violations after detailed routing"
-}
-
-# DRC
-# The count is only reported here, since sign-off reruns the router's checker.
-if {![file exists $drc_report]} {
-  error "the router wrote no violation report"
-}
-set text [read_file $drc_report]
-set markers [regexp -all -line {^\s*violation type} $text]
-if {$markers == 0 && [string trim $text] ne ""} {
-  error "no violation could be counted in $drc_report"
-}
-puts "route: $markers router violations, $antennas antenna violations"
-
+route_in_detail route
 save_stage route
 
 # ROUTED TIMING
 # Extraction drops the router's patches, so it follows the saved database.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $pnr_dir/route.spef
-read_spef $pnr_dir/route.spef
+read_spef -corner slow $pnr_dir/route.spef
+read_spef -corner fast $pnr_dir/route.spef
 read_sdc $sdc_file
 report_stage route
 report_corners route

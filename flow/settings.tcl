@@ -73,12 +73,17 @@ set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_chains {clk_core {0 1 2 3 4 5 6} clk_axil {7}}
 set async_inputs {rst_core_n rst_axil_n}
 set scan_band 3.0                      ;# um, height of the bands that a chain snakes across
-set scan_chain_file $pnr_dir/scan_chains.txt
+set scan_place_chain_file $pnr_dir/scan_chains_place.txt   ;# stitched by location after placement
+set scan_chain_file $pnr_dir/scan_chains.txt                ;# stitched again by clock leaf after the tree
 
 # REPAIR
 set port_buffer BUFx2_ASAP7_75t_L
 set setup_margin 0
+# The override stage's paths lost up to 18 ps between placement and global-route parasitics, and a
+# miss on global routes has the repair there resize most of the design, so the tree's repair keeps more.
+set tree_setup_margin 25
 set max_utilization 70
+set hold_repair_options {}             ;# the tool's own, from the options file below
 
 # CLOCK TREE
 set timing_corners {slow SS fast FF}   ;# setup at slow, hold at both
@@ -93,7 +98,11 @@ set balance_buffer BUFx4_ASAP7_75t_L
 set balance_clocks {clk_axil clk_core} ;# the first is delayed to the mean arrival of the second
 set scan_enable scan_en
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set hold_margin 10
+# Global-route hold at FF read 5.6 ps above the extracted figure in the released layout, so the
+# repair ahead of routing aims that much above zero.
+set hold_margin 6
+set macro_setup_floor 110              ;# ps at SS on every macro input, the override stage's reserve
+set macro_clock_reach 40               ;# um from a macro's clock pin to the tree net that clocks it
 
 # OVERRIDE STAGE RESERVE
 # Repair after the tree times the override stage's paths with the reserve for the late change
@@ -113,6 +122,9 @@ set route_setup_floor -20              ;# ps at SS: detailed routing starts only
 set route_hold_floor -5                ;# ps at both corners
 set extraction_rules $platform_dir/rcx_patterns.rules
 
+# POST-ROUTE HOLD
+set routed_hold_margin 3               ;# ps at FF on extracted wires, what the late change may take
+
 # FINISH
 # Plain fillers of each flavour, since decap cells placed after routing can break spacing to wires.
 set fill_cells [concat {*}[lmap flavour $flavours {
@@ -124,3 +136,9 @@ set stream_libraries [lmap flavour $flavours {
   format %s/gds/asap7sc7p5t_28_%s_220121a.gds $platform_dir [string map {VT ""} $flavour]
 }]
 set stream_empty {fake.*}              ;# the register-file macros have no layout and stay black boxes
+
+# TOOL OPTIONS
+set tool_options [setting_from_env PNR_OPTIONS ""]
+if {$tool_options ne ""} {
+  source $tool_options
+}

@@ -2,14 +2,14 @@
 PNR_DIR ?= build/pnr
 PNR_NETLIST ?= build/synth/langur_d2h.v
 PNR_SDC ?= constraints/func.sdc
-PNR_COMMON := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc)
-PNR_ENV = NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) PNR_DIR=$(PNR_DIR)
+PNR_COMMON := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc) $(PNR_OPTIONS)
+PNR_ENV = NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) PNR_DIR=$(PNR_DIR) PNR_OPTIONS=$(PNR_OPTIONS)
 OPENROAD ?= openroad
 
 define pnr_stage
 	@mkdir -p $(PNR_DIR)/logs
 	@echo "layout: $(1)"
-	@$(PNR_ENV) $(PNR) -exit flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 || \
+	@$(PNR_ENV) $(2) $(PNR) -exit flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 || \
 	  { tail -n 30 $(PNR_DIR)/logs/$(1).log; echo "layout: $(1) failed, see $(PNR_DIR)/logs/$(1).log"; exit 1; }
 endef
 
@@ -31,7 +31,8 @@ $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def $(PNR_DIR)/$(1).v &: build/stamps/pnr_$(
 endef
 $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_rules,$(stage))))
 
-.PHONY: floorplan pdn scan-swap place scan-stitch detail-place layout-picture check-floorplan check-floorplan-cases layout-ci
+.PHONY: floorplan pdn scan-swap place scan-stitch detail-place layout-picture check-floorplan check-floorplan-final \
+  check-floorplan-cases layout-ci
 floorplan: $(PNR_DIR)/floorplan.odb
 pdn: $(PNR_DIR)/pdn.odb
 scan-swap: $(PNR_DIR)/scan_swap.odb
@@ -48,22 +49,38 @@ $(PNR_DIR)/layout.png: flow/picture.tcl $(PNR_DIR)/detail_place.def
 
 # FLOORPLAN AND SCAN CHECK
 # Every case in tests/cases/floorplan_CHECK_*.tcl spoils the placed design in one way, and the
-# check must then fail on CHECK.
+# check must then fail on CHECK. The chains are stitched twice, after placement and again after the
+# clock tree, and a layout is checked with the chain file of its own stitch.
 CHECK_STAGE ?= detail_place
+CHECK_STAGE_CHAINS = $(PNR_DIR)/$(if $(filter detail_place,$(CHECK_STAGE)),scan_chains_place.txt,scan_chains.txt)
 
 check-floorplan: $(PNR_DIR)/$(CHECK_STAGE).def scripts/check_floorplan.tcl
 	@mkdir -p $(PNR_DIR)/logs
-	@PNR_DIR=$(PNR_DIR) CHECK_DEF=$(PNR_DIR)/$(CHECK_STAGE).def $(OPENROAD) -no_init -exit \
-	  scripts/check_floorplan.tcl > $(PNR_DIR)/logs/check_floorplan.log 2>&1; status=$$?; \
-	  grep -E "^(pass|FAIL|floorplan check)" $(PNR_DIR)/logs/check_floorplan.log; \
-	  grep -q "^floorplan check: 0 failures" $(PNR_DIR)/logs/check_floorplan.log && [ $$status -eq 0 ]
+	@PNR_DIR=$(PNR_DIR) CHECK_DEF=$(PNR_DIR)/$(CHECK_STAGE).def CHECK_CHAINS=$(CHECK_STAGE_CHAINS) $(OPENROAD) \
+	  -no_init -exit scripts/check_floorplan.tcl > $(PNR_DIR)/logs/check_floorplan_$(CHECK_STAGE).log 2>&1; status=$$?; \
+	  grep -E "^(pass|FAIL|floorplan check)" $(PNR_DIR)/logs/check_floorplan_$(CHECK_STAGE).log; \
+	  grep -q "^floorplan check: 0 failures" $(PNR_DIR)/logs/check_floorplan_$(CHECK_STAGE).log && [ $$status -eq 0 ]
+
+# The final layout with its own chain file, and with a copy of that file in which one chain is a
+# flop longer, which must fail
+check-floorplan-final: $(PNR_DIR)/final.def $(PNR_DIR)/scan_chains.txt scripts/check_floorplan.tcl
+	$(MAKE) check-floorplan CHECK_STAGE=final
+	@mkdir -p $(CASES_DIR)
+	@awk '$$1 == "chain" && $$2 == 4 { $$4 = $$4 + 1 } { print }' $(PNR_DIR)/scan_chains.txt \
+	  > $(CASES_DIR)/scan_chains_spoiled.txt
+	@if PNR_DIR=$(PNR_DIR) CHECK_DEF=$(PNR_DIR)/final.def CHECK_CHAINS=$(CASES_DIR)/scan_chains_spoiled.txt \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CASES_DIR)/floorplan_spoiled_chains.log 2>&1; then \
+	  echo "floorplan check passed a spoiled chain file"; exit 1; fi
+	@grep -q "^FAIL scan: chain 4 .*records" $(CASES_DIR)/floorplan_spoiled_chains.log || \
+	  { echo "floorplan check failed without the chain 4 record, see $(CASES_DIR)/floorplan_spoiled_chains.log"; exit 1; }
+	@echo "spoiled chain file: $$(grep -m1 '^FAIL scan: chain 4' $(CASES_DIR)/floorplan_spoiled_chains.log)"
 
 check-floorplan-cases: $(PNR_DIR)/$(CHECK_STAGE).def scripts/check_floorplan.tcl
 	@mkdir -p $(PNR_DIR)/logs
 	@for case in tests/cases/floorplan_*.tcl; do \
 	  name=$$(basename $$case .tcl); check=$$(echo $$name | cut -d_ -f2); \
 	  log=$(PNR_DIR)/logs/case_$$name.log; \
-	  if PNR_DIR=$(PNR_DIR) CHECK_DEF=$(PNR_DIR)/$(CHECK_STAGE).def CHECK_CASE=$$case \
+	  if PNR_DIR=$(PNR_DIR) CHECK_DEF=$(PNR_DIR)/$(CHECK_STAGE).def CHECK_CHAINS=$(CHECK_STAGE_CHAINS) CHECK_CASE=$$case \
 	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
 	    echo "$$case: the check passed a spoiled design"; exit 1; \
 	  fi; \
@@ -80,7 +97,6 @@ CI_DEF = $(PNR_DIR)/detail_place.def
 
 layout-ci: check-floorplan check-floorplan-cases
 
-SIGNOFF_BUILD += check-floorplan
 
 # OVERRIDE STAGE RESERVE
 # Worst setup slack of every path through the override stage, by endpoint group, against the
@@ -92,9 +108,9 @@ loop-report: $(PNR_DIR)/detail_place.odb flow/loop_report.tcl
 	@cat $(PNR_DIR)/reports/loop_slack.rpt
 
 # The same on the routed design with its extracted parasitics
-loop-report-routed: $(PNR_DIR)/route.odb flow/loop_report.tcl
+loop-report-routed: $(PNR_DIR)/post_route.odb flow/loop_report.tcl
 	@mkdir -p $(PNR_DIR)/logs
-	@$(PNR_ENV) LOOP_STAGE=route LOOP_PARASITICS=extracted LOOP_REPORT=$(PNR_DIR)/reports/loop_slack_route.rpt \
+	@$(PNR_ENV) LOOP_STAGE=post_route LOOP_PARASITICS=extracted LOOP_REPORT=$(PNR_DIR)/reports/loop_slack_route.rpt \
 	  $(PNR) -exit flow/loop_report.tcl > $(PNR_DIR)/logs/loop_report_route.log 2>&1 || \
 	  { tail -n 30 $(PNR_DIR)/logs/loop_report_route.log; exit 1; }
 	@cat $(PNR_DIR)/reports/loop_slack_route.rpt
@@ -115,13 +131,18 @@ doc/layout.png: flow/picture.tcl $(PNR_DIR)/$(PICTURE_STAGE).def
 # timing is short; the finishing stage writes the final database, DEF and netlist.
 PNR_INPUT_cts := $(PNR_DIR)/detail_place.odb
 PNR_INPUT_route := $(PNR_DIR)/cts.odb
-$(foreach stage,cts route,$(eval $(call pnr_rules,$(stage))))
+PNR_INPUT_post_route := $(PNR_DIR)/route.odb
+$(foreach stage,cts route post_route,$(eval $(call pnr_rules,$(stage))))
 
-build/stamps/pnr_finish: flow/finish.tcl $(PNR_COMMON) $(PNR_DIR)/route.odb FORCE
-	$(call stamp,$(PNR_ENV) $(PNR) -exit flow/finish.tcl)
+# Chain files come with the stages that stitch
+$(PNR_DIR)/scan_chains_place.txt: $(PNR_DIR)/scan_stitch.odb ;
+$(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/cts.odb ;
+
+build/stamps/pnr_finish: flow/finish.tcl $(PNR_COMMON) $(PNR_DIR)/post_route.odb FORCE
+	$(call stamp,$(PNR_ENV) FINISH_STAGE=post_route $(PNR) -exit flow/finish.tcl)
 
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_stream.txt &: build/stamps/pnr_finish
-	$(call pnr_stage,finish)
+	$(call pnr_stage,finish,FINISH_STAGE=post_route)
 
 # GDS
 # The cells' layouts are merged into the final DEF; the register-file macros stay empty.
@@ -166,12 +187,14 @@ $(PNR_DIR)/final.png: flow/picture.tcl $(PNR_DIR)/final.def
 	@PNR_DIR=$(PNR_DIR) PICTURE_DEF=$(PNR_DIR)/final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init \
 	  -exit flow/picture.tcl > $(PNR_DIR)/logs/final_picture.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/final_picture.log; exit 1; }
 
-.PHONY: cts route finish gds check-clocks check-clocks-cases final-picture
+post-route: $(PNR_DIR)/post_route.odb
+
+.PHONY: cts route post-route finish gds check-clocks check-clocks-cases final-picture
 cts: $(PNR_DIR)/cts.odb
 route: $(PNR_DIR)/route.odb
 finish: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/final.gds
 final-picture: $(PNR_DIR)/final.png
 
-SIGNOFF_BUILD += $(PNR_DIR)/final.gds check-clocks
+SIGNOFF_BUILD += $(PNR_DIR)/final.gds check-clocks check-floorplan-final
 include flow/handoff.mk
