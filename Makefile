@@ -120,8 +120,27 @@ CI_LAYOUT ?=
 CI_NETLIST ?= $(SYNTH_NETLIST)
 CI_DEF ?= $(SYNTH_NETLIST)
 
-ci: bench bench-eco regress-ci $(CI_LAYOUT)
-	$(MAKE) equiv early EQUIV_NETLIST=$(CI_NETLIST) EARLY_INPUT=$(CI_DEF)
+# The parts are independent, and .ci/run starts them side by side with make -j. The layout is
+# listed first because synthesis, layout and the early run make the longest chain.
+ci: $(CI_LAYOUT) ci-proof bench bench-eco regress-ci
+
+# The equivalence proof and the early run start once the netlist and DEF exist, beside the layout's
+# own checks. Both read their input from a variable, hence the make of their own.
+.PHONY: ci-proof
+ci-proof: $(CI_NETLIST) $(CI_DEF)
+	$(MAKE) --no-print-directory equiv early EQUIV_NETLIST=$(CI_NETLIST) EARLY_INPUT=$(CI_DEF)
+
+# The bench checks and the regression's builds run at a lower priority, so that they take only the
+# cores that synthesis, layout and the early run leave free.
+CI_BACKGROUND ?= nice -n 10
+ci: SIGNOFF = $(CI_BACKGROUND) signoff
+ci: VERILATOR = $(CI_BACKGROUND) verilator
+
+# CI compiles its Verilator benches without optimization. The testbench's main process is one
+# function of about 120,000 lines, which takes 3 to 5 minutes to compile at the default -Os and
+# at -O1, and 40 s at -O0. Runs are then about four times slower, a few seconds each in CI.
+CI_VERILATOR_FLAGS ?= -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
+ci: VERILATOR_FLAGS += $(CI_VERILATOR_FLAGS)
 
 # SIGN-OFF
 # The layout include adds its final stages and own checks to SIGNOFF_BUILD, and the ECO's configuration

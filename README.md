@@ -145,7 +145,10 @@ The grant-trace comparison of the two revisions is [runs/grant_trace.rst](runs/g
 
 The test command, which CI runs through `.ci/run`, is:
 
-    make ci
+    make -j 8 --output-sync=target ci
+
+The parts of `make ci` run side by side; a smaller machine takes a lower job count (`CI_JOBS` in
+`.ci/run`).
 
 It runs the sign-off command's lock, design, bench, mutant and coverage checks on the base, its lock,
 design and bench checks on the snoop-priority revision, its level's unit bench, the grant-trace regression on a few seeds, the layout flow from synthesis
