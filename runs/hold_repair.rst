@@ -275,3 +275,321 @@ Not checked
   constraints were not timed separately here. Sign-off timed both modes (+5.8 ps at FF).
 - Power is vectorless, with the default activities, and leaves out the macros. It is not the sustained
   workload's power.
+
+Hold change caused by the revision
+----------------------------------
+
+The hold repair after detailed routing in release 1.1 must leave each base endpoint enough slack at
+FF that the revision, which adds its own cells but never touches a base cell, still meets hold. We
+measured how much the revision moves the hold slack of every endpoint on the released layouts of run
+signoff-6 (commit 23b498d, whose sign-off figures equal those of signoff-3 and signoff-4), in run
+hold-change-1. ``scripts/hold_change.tcl`` times one layout with its own sign-off parasitics in one
+mode and corner and writes the worst hold slack of every endpoint (D and SI pins, clock gate enables,
+macro inputs and output ports). ``scripts/hold_change.py`` compares the base with the revision
+endpoint by endpoint. For the base at FF our slacks agree with the sign-off's timing within 0.09 ps
+on every endpoint, and both layouts keep the signed-off worst hold of +5.81 ps at FF and +17.56 ps
+at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Endpoints compared
+     - Change, least / 0.1% / 1% / 10% / median / 90% / most (ps)
+     - Fell by more than 1 / 2 / 5 / 10 ps
+   * - FF, func
+     - 17,953
+     - -1.83 / -0.82 / -0.34 / -0.03 / 0.00 / +0.21 / +72.36
+     - 5 / 0 / 0 / 0
+   * - FF, shift
+     - 17,953
+     - -1.83 / -0.82 / -0.34 / -0.03 / 0.00 / +0.21 / +72.36
+     - 5 / 0 / 0 / 0
+   * - SS, func
+     - 17,953
+     - -4.03 / -1.47 / -0.51 / -0.05 / 0.00 / +0.29 / +108.41
+     - 62 / 5 / 0 / 0
+   * - SS, shift
+     - 17,953
+     - -4.03 / -1.47 / -0.51 / -0.05 / 0.00 / +0.29 / +108.41
+     - 62 / 5 / 0 / 0
+
+The change is the revision's slack less the base's. The revision adds 12 endpoints, the D and SI
+pins of the six flops in ``u_arbiter.u_snoop_priority``, which are left out, and removes none. The
+two modes give the same slack on every endpoint within 0.02 ps, because the D and SI checks are
+timed in both and every clock gate passes the clock in both.
+
+No base endpoint fell by more than 1.83 ps at FF. The five largest falls at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Base (ps)
+     - Revision (ps)
+     - Cause
+   * - ``eng_cpl_tag[36]`` (output)
+     - +140.56
+     - +138.73
+     - The launching flop's output net ``_004824_`` lost 0.5 fF of coupling, so the flop and the
+       next inverter are 1.6 ps faster.
+   * - ``u_window.attached[164]`` SI
+     - +14.06
+     - +12.39
+     - Captured on ``clkbuf_leaf_106_clk_core``, which took two new flops. The capture clock is
+       1.9 ps later.
+   * - ``g_engine[15].u_queue.head_slot[0].data[21]`` D
+     - +132.88
+     - +131.69
+     - Net ``_010879_`` lost 0.4 fF of coupling, and ``rebuffer749`` is 0.9 ps faster.
+   * - ``u_window.g_cpl[3].tag[5]`` SI
+     - +32.33
+     - +31.15
+     - Launched over ``_004824_``, as the first.
+   * - ``g_engine[8].u_queue.held_hit_q`` D
+     - +51.45
+     - +50.31
+     - Captured on ``clkbuf_leaf_71_clk_core``, which took two new flops. The capture clock is
+       1.1 ps later.
+
+Three effects of the revision lower base slacks, and each is small:
+
+- The six new flops hang two each on the ``clk_core`` leaves 71, 75 and 106, which grow from 21 or
+  22 sinks to 23 or 24. The leaf buffer becomes about 0.5 ps slower, and the longer leaf net adds
+  up to 1 ps of wire to the existing clock pins. Paths captured on these leaves and launched
+  elsewhere lose up to 1.7 ps (22 of 127 endpoints by more than 0.5 ps), and paths launched from
+  them gain.
+- The revision routes 529 nets again. Another 3,303 base nets, whose pins did not change, differ
+  in capacitance by more than 0.01 fF, mostly through coupling to a rerouted neighbour, and 15 of
+  them by more than 1 fF. A net that loses coupling gets faster, and its paths lose up to 1.7 ps.
+  Most of the 62 other endpoints that fell by more than 0.5 ps at FF are of this kind.
+- Port delays count from the register nearest the mean clock arrival. The revision changes which
+  register that is, so every port path moves by the same amount, 0.22 ps at FF.
+
+Extra load only slows a path, so it raised slacks, by up to 25 ps where a base net now also drives
+new cells (the net of ``rebuffer2917`` went from 20.5 to 42.4 fF). The largest rises (up to +72 ps)
+are SI pins that now follow a new flop. Of those, only ``u_issue.rec_entry_q[0]`` fell (0.93 ps),
+because its new link from ``snoop_armed``, on the same leaf, has a little less slack than its old one.
+
+A base endpoint therefore needs 1.83 ps of hold slack at FF for this revision to keep hold. We
+recommend that the hold repair after detailed routing aims at 3 ps at FF beyond the 8 ps
+uncertainty. This covers the largest measured fall with 1.2 ps to spare, because the revision will
+be made again on the new base, where its flops join other leaves and its routes pass other
+neighbours. The falls at SS are larger (up to 4.03 ps), but no SS slack comes near them, so FF
+decides. A margin of 3 ps adds no cell in the released layout, whose least slack is +5.81 ps.
+
+``hold_change.py`` fails on a bad input: a line it cannot read (``FAIL: bad/unparsed.txt:4: cannot
+parse 'c/SI scan 7.5'``), a file without endpoints, files of different modes and a missing file
+each end with exit 1. ``hold_change.tcl`` fails on a netlist given the other layout's SPEF (744 and
+102 loaded drivers without parasitics) and when a flop ends no hold path. The timer takes the clock
+gates' CLK to GCLK fall arc, whose Liberty condition names SE, for a constant while ``scan_en`` is
+held at 1, and then 5,402 flops lose their clock in shift mode. The script reads the sequential
+libraries from copies without that condition, as sign-off does.
+
+Each timing session takes about 110 s and 1.2 GB in sta on one thread. ``make -j 4 hold-change``
+times both layouts in both modes at FF in 107 s and prints the comparison for each mode. The layouts,
+SPEF files and corner are set by ``HOLD_BASE_NETLIST``, ``HOLD_BASE_SPEF``,
+``HOLD_REVISION_NETLIST``, ``HOLD_REVISION_SPEF`` and ``HOLD_CHANGE_CORNER`` (``SS`` for the slow
+corner).
+
+Not checked:
+
+- Only the revision of release 1.0.1 was measured. The revision of release 1.1 will differ in its
+  leaves and rerouted nets.
+- Port paths depend on which register of nearly equal arrival is the reference. Our sessions and the
+  sign-off picked different ones, which moves every port path by up to 0.2 ps at FF and 1.5 ps at SS
+  between the two.
+- The TT corner was not timed.
+
+Release 1.1 estimate
+--------------------
+
+These are the figures that release 1.1 starts from. They come from the released base, the layout of
+run signoff-6 at commit 23b498d (release 1.0.1). On that layout the report's existing lines are
+those of hold-1 above, line for line.
+
+Power by group
+~~~~~~~~~~~~~~
+
+``make power-groups`` (run power-before-1) splits sign-off's TT workload power of the final layout
+into groups. It reads the final netlist, sign-off's TT extraction, the activity that sign-off's
+power check took from the sustained workload and sign-off's macro power views. These views carry
+no internal or leakage power, so each macro counts the specification's 2.0 mW (queue) or 1.0 mW
+(tag) from the limits, as in sign-off. The total agrees with sign-off's ``power_mw`` to the
+microwatt (46.328770 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - TT workload power (mW)
+     - Share
+   * - Clock network
+     - 1,062
+     - 3.023
+     - 6.5%
+   * - Registers
+     - 7,920
+     - 3.794
+     - 8.2%
+   * - Combinational logic
+     - 49,030
+     - 3.314
+     - 7.2%
+   * - Hold repair cells
+     - 7,026
+     - 0.129
+     - 0.3%
+   * - Macros
+     - 20
+     - 36.068
+     - 77.9%
+   * - Total
+     - 65,058
+     - 46.329
+     - 100%
+
+- The clock network holds the tree buffers (2.404 mW), the macro clock buffers (0.550 mW) and the
+  clock gates (0.069 mW), each with the switching of the nets that it drives. The internal power of
+  the registers' clock pins is counted with the registers.
+- The macros take the specified 36.0 mW and 0.068 mW for their read data nets.
+- The hold repair cells take only 0.13 mW of the workload's power (the vectorless 1.57 mW above
+  uses default activities). Release 1.1 therefore recovers area. Its power can fall by at most
+  0.3% from the repair cells.
+- The script takes the SDC's clocks and the scan case analysis off before computing power, because
+  sign-off's check uses the workload's toggle rates on every pin. With the clocks left on, the
+  timer gives the tree the clock's own rate and carries it through the macros, whose power views
+  time the read data as combinational. A trial run that way gave 49.282 mW.
+
+The script fails when it cannot read the activity or classify a cell. A missing activity file
+stopped it (``activity.tcl not found``), and so did the activity file cut to its first 200,000
+lines (``leaves 75603 pins without activity``). Both times make exited non-zero.
+
+Model of the planned changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The report (run hold-model-1) now also estimates the planned changes together, at FF:
+
+- Each queue macro is clocked ahead of the mean clock arrival of the registers that write it, by
+  what the hold equation gives for its own worst input: 50 ps of macro hold, 8 ps of uncertainty and
+  the margin, less that input's delay from the registers' clock. The offset is computed per macro.
+  The measured clock-to-pin delays run from 37.7 ps (median 49.5 ps), so at 6 ps the leads are 17.9
+  to 26.6 ps (median 20.5 ps). Because the macro clocks arrive after their registers today, this
+  moves them 50 to 65 ps earlier than built. No pessimism removal is given back on these paths,
+  which errs high. Read data keeps at least 139.5 ps of hold slack after the move (193.0 ps as
+  built).
+- Each input port, the eight scan inputs included, takes one delay cell in place of its first cell.
+  It is the smallest of HB1xp67 to HB4xp67 whose mean FF delay on today's worst paths (16.4, 25.3,
+  32.6 and 38.9 ps) covers the port's worst endpoint. Endpoints still short keep their own cells at
+  their own rate.
+- The chains are ordered by clock gate and then leaf, as in the chain order estimate above.
+- The margin is 6 ps, from the 5.6 ps measured between global-route and extracted hold slack. The
+  tag macros keep their clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - Cells at 6 ps
+     - um2 at 6 ps
+     - Cells at 5.6 ps
+     - um2 at 5.6 ps
+     - Cells at 10 ps
+     - um2 at 10 ps
+   * - ``scan_in`` to the first flop
+     - 11
+     - 1.1
+     - 10
+     - 1.0
+     - 14
+     - 1.4
+   * - Shift link, chains by gate and leaf
+     - 101
+     - 6.1
+     - 91
+     - 5.5
+     - 193
+     - 11.5
+   * - From an input port
+     - 1,164
+     - 82.5
+     - 1,164
+     - 81.6
+     - 1,164
+     - 88.8
+   * - Register to a functional D input
+     - 2
+     - 0.1
+     - 1
+     - 0.1
+     - 55
+     - 3.2
+   * - Queue macro input
+     - 0
+     - 0.0
+     - 0
+     - 0.0
+     - 0
+     - 0.0
+   * - Tag macro input, clock as built
+     - 16
+     - 1.3
+     - 16
+     - 1.3
+     - 21
+     - 1.6
+   * - Total
+     - 1,294
+     - 91.1
+     - 1,282
+     - 89.5
+     - 1,447
+     - 106.5
+   * - Target
+     - 3,000
+     - 210
+     - 3,000
+     - 210
+     - 3,000
+     - 210
+
+At 6 ps the model gives 1,294 cells and 91.1 um2, against 7,026 cells and 484.3 um2 as built, so
+both targets are met with room. The input ports hold nine tenths of what is left, at one cell each
+(244 HB1xp67, 837 HB2xp67, 84 HB3xp67 and 7 HB4xp67, the last on scan inputs). If the tag macros
+had the queue macros' median lead of 20.5 ps, their inputs would need no cell, and the total would
+be 1,278 cells and 89.9 um2. Read data paths and clock gate enables need no cell after the move.
+
+The report's new lines at FF:
+
+::
+
+  queue macro inputs, clock to pin from their own register (ps): 37.7 / 41.1 / 49.5 / 56.5 / 91.8
+  queue macro read data, 1024 endpoints, hold slack as built (ps): 193.0 / 200.3 / 208.8 / 222.4 / 235.5
+    margin   6 ps: queue macro clocks 17.9 / 19.2 / 20.5 / 26.6 / 26.6 ps ahead of their registers,
+                  50.0 / 51.2 / 55.6 / 64.0 / 65.4 ps earlier than built,
+                  read data hold slack after the move 139.5 / 144.4 / 154.0 / 162.4 / 180.7 ps
+  total                    1294     91.1      1282     89.5      1447    106.5
+    margin   6 ps: 1294 cells and 91.1 um2, within the targets
+    margin   6 ps, tag macros at the queue macros' median lead: their inputs 0 cells 0.0 um2,
+                  all paths 1278 cells 89.9 um2
+
+Both runs read the build folder of signoff-6. The power split takes about three minutes, and the
+report about 4.5 minutes as before:
+
+::
+
+  make power-groups POWER_NETLIST=... POWER_SPEF=... POWER_ACTIVITY=...
+  PNR_DIR=... sta -no_init -exit scripts/hold_repair_report.tcl
+
+The estimate leaves out the following:
+
+- No layout was built with these changes. The slack before repair is the estimate described
+  above, on the routed base's wires, and only each endpoint's worst path is followed, with the
+  macros' read data paths timed apart. The 81 cells on no worst path are left out.
+- The setup of the queue macros' write paths at SS with the earlier clock was not timed. The plan
+  expects the lead to roughly double at SS.
+- The tag macro figure with the queue macros' lead ignores the override stage's setup reserve.
+- The input port cells use mean delays from today's paths, and the input registers' skew bar was
+  not checked.
+- The power split is one TT run on the workload's activity of signoff-6.

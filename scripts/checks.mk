@@ -21,6 +21,19 @@ check-reset-netlist:
 check-slvt:
 	scripts/slvt_share $(CHECK_NETLIST) --limit $(SLVT_LIMIT)
 
+# POWER BY GROUP
+# Sign-off's TT workload power of the final layout, split by group from the files of the last
+# sign-off run. It reads them as they stand and never rebuilds the layout.
+POWER_NETLIST ?= build/pnr/final.v
+POWER_SPEF ?= build/signoff/$(TOP)/parasitics/TT.spef
+POWER_ACTIVITY ?= build/signoff/$(TOP)/activity/activity.tcl
+
+.PHONY: power-groups
+
+power-groups:
+	POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	  sta -no_init -exit scripts/power_groups.tcl
+
 # BAD INPUTS
 # Every case in tests/cases/ spoils a copy of the netlist, the chain file or the RTL under CASES_DIR.
 # The check must then fail, and with the message given.
@@ -54,3 +67,42 @@ check-cases:
 	@python3 tests/cases/slvt_cells_swapped.py $(CHECK_NETLIST) $(CASES_DIR)/slvt_cells_swapped
 	$(call expect_failure,slvt_cells_swapped,scripts/slvt_share $(CASES_DIR)/slvt_cells_swapped/netlist.v,FAIL: SLVT share)
 	$(call expect_failure,slvt_limit,scripts/slvt_share $(CHECK_NETLIST) --limit 0.5,FAIL: SLVT share)
+
+# HOLD CHANGE
+# Per-endpoint hold slack of the base and the revision, each with its own sign-off parasitics, and
+# the change between them in each mode. The layouts and SPEF files are read as they stand, so a
+# missing one fails, and make -j 4 runs the four timing sessions side by side.
+HOLD_CHANGE_CORNER ?= FF
+HOLD_CHANGE_MODES ?= func shift
+HOLD_BASE_NETLIST ?= build/pnr/final.v
+HOLD_BASE_SPEF ?= build/signoff/$(TOP)/parasitics/$(HOLD_CHANGE_CORNER).spef
+HOLD_REVISION_NETLIST ?= build/eco/pnr/final.v
+HOLD_REVISION_SPEF ?= build/signoff/$(TOP)_eco/parasitics/$(HOLD_CHANGE_CORNER).spef
+HOLD_CHANGE_DIR ?= build/checks/hold_change
+HOLD_BASE_RUNS = $(HOLD_CHANGE_MODES:%=hold-slacks-base-%)
+HOLD_REVISION_RUNS = $(HOLD_CHANGE_MODES:%=hold-slacks-revision-%)
+
+.PHONY: hold-change $(HOLD_BASE_RUNS) $(HOLD_REVISION_RUNS)
+
+define hold_slacks
+	@mkdir -p $(HOLD_CHANGE_DIR)
+	@rm -f $(HOLD_CHANGE_DIR)/$(1)_$(2)_$(HOLD_CHANGE_CORNER).txt
+	PNR_THREADS=1 HOLD_CORNER=$(HOLD_CHANGE_CORNER) HOLD_NETLIST=$(3) HOLD_SPEF=$(4) SDC=constraints/$(2).sdc \
+	  HOLD_SLACKS=$(HOLD_CHANGE_DIR)/$(1)_$(2)_$(HOLD_CHANGE_CORNER).txt sta -no_init -exit scripts/hold_change.tcl \
+	  > $(HOLD_CHANGE_DIR)/$(1)_$(2)_$(HOLD_CHANGE_CORNER).log 2>&1 || \
+	  { tail -n 3 $(HOLD_CHANGE_DIR)/$(1)_$(2)_$(HOLD_CHANGE_CORNER).log; exit 1; }
+endef
+
+$(HOLD_BASE_RUNS): hold-slacks-base-%:
+	$(call hold_slacks,base,$*,$(HOLD_BASE_NETLIST),$(HOLD_BASE_SPEF))
+
+$(HOLD_REVISION_RUNS): hold-slacks-revision-%:
+	$(call hold_slacks,revision,$*,$(HOLD_REVISION_NETLIST),$(HOLD_REVISION_SPEF))
+
+hold-change: $(HOLD_BASE_RUNS) $(HOLD_REVISION_RUNS)
+	@for mode in $(HOLD_CHANGE_MODES); do \
+	  report=$(HOLD_CHANGE_DIR)/change_$${mode}_$(HOLD_CHANGE_CORNER).rpt; \
+	  python3 scripts/hold_change.py $(HOLD_CHANGE_DIR)/base_$${mode}_$(HOLD_CHANGE_CORNER).txt \
+	    $(HOLD_CHANGE_DIR)/revision_$${mode}_$(HOLD_CHANGE_CORNER).txt > $$report || exit 1; \
+	  cat $$report; \
+	done
