@@ -89,37 +89,8 @@ foreach item $eco_rewire {
 }
 
 # NEW CELLS
-# Flops take the clock leaf of the nearest flop that no clock gate drives, and join its scan
-# enable. Every cell starts at the centre of the pins that it connects to, and legalization then
-# moves only the new cells.
-proc gated {net} {
-  while {1} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set master [[$driver getInst] getMaster]
-    if {[string match ICG* [$master getName]]} {
-      return 1
-    }
-    set input NULL
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set input [$iterm getNet]
-      }
-    }
-    if {$input eq "NULL"} {
-      return 0
-    }
-    set net $input
-  }
-}
-
+# Every cell starts at the centre of the pins that it connects to, and legalization then moves only
+# the new cells.
 set new_cells {}
 set new_flops {}
 foreach item $eco_cells {
@@ -203,54 +174,6 @@ if {[llength $pending] > 0} {
   error "[llength $pending] new cells have no placed neighbour"
 }
 
-# Clock and scan enable of the nearest ungated flop
-set base_flops {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_flops $inst] >= 0} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set enable_pin [$inst findITerm SE]
-  if {$clock_pin eq "NULL" || $enable_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-    continue
-  }
-  lappend base_flops $inst
-}
-proc nearest {inst candidates} {
-  lassign [centre $inst] x y
-  set best NULL
-  set best_distance 0
-  foreach other $candidates {
-    lassign [centre $other] ox oy
-    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $other
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-set ungated {}
-foreach inst $base_flops {
-  set clock_net [[$inst findITerm CLK] getNet]
-  if {![dict exists $ungated $clock_net]} {
-    dict set ungated $clock_net [expr {![gated $clock_net]}]
-  }
-}
-set leaf_flops [lmap inst $base_flops {
-  expr {[dict get $ungated [[$inst findITerm CLK] getNet]] ? $inst : [continue]}
-}]
-foreach inst $new_flops {
-  set neighbour [nearest $inst $leaf_flops]
-  set clock_net [[$neighbour findITerm CLK] getNet]
-  if {[$clock_net getName] eq "clk_core" || [llength [$clock_net getBTerms]] > 0} {
-    error "nearest ungated flop [$neighbour getName] hangs on the clock root"
-  }
-  [$inst findITerm CLK] connect $clock_net
-  [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
-  puts "eco: [$inst getName] on clock leaf [$clock_net getName] of [$neighbour getName]"
-}
-
 # SCAN CHAINS
 set chain_of {}
 set chains {}
@@ -273,12 +196,67 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 # Each new flop goes into a shortest chain of clk_core, so that the chains stay within one flop of
-# each other, right behind the nearest flop of that chain that has a successor. A chain's parity
-# then follows its new length.
+# each other. There it follows the nearest ungated flop whose successor hangs on the same leaf, and
+# takes that leaf and that scan enable, so that both of its shift links stay on one leaf. A chain's
+# parity then follows its new length.
+proc gated {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return 1
+    }
+    set input NULL
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net $input
+  }
+}
+
+# A leaf is a net of the tree below a clock buffer with no clock gate above it.
+proc ungated_leaf {net} {
+  global leaf_of
+  if {![dict exists $leaf_of $net]} {
+    dict set leaf_of $net [expr {[llength [$net getBTerms]] == 0 && ![gated $net]}]
+  }
+  return [dict get $leaf_of $net]
+}
+set leaf_of {}
+
+proc nearest {inst candidates} {
+  lassign [centre $inst] x y
+  set best NULL
+  set best_distance 0
+  foreach other $candidates {
+    lassign [centre $other] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
 set inst_by_name {}
 foreach inst [$block getInsts] {
   dict set inst_by_name [string map {\\ {}} [$inst getName]] $inst
 }
+set dbu [$block getDbUnitsPerMicron]
 set ordered [lsort -command {apply {{a b} {
   expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}
 }}} $new_flops]
@@ -295,19 +273,32 @@ foreach inst $ordered {
     }
   }
   set candidates {}
+  set shortest_chains {}
   dict for {chain entry} $chains {
     lassign $entry clock flops
     if {$clock ne "clk_core" || [llength $flops] != $shortest} {
       continue
     }
-    foreach name [lrange $flops 0 end-1] {
-      if {![dict exists $inst_by_name $name]} {
-        error "chain $chain: flop $name not found"
+    lappend shortest_chains $chain
+    foreach name [lrange $flops 0 end-1] next [lrange $flops 1 end] {
+      foreach flop [list $name $next] {
+        if {![dict exists $inst_by_name $flop]} {
+          error "chain $chain: flop $flop not found"
+        }
       }
-      lappend candidates [dict get $inst_by_name $name]
+      set flop [dict get $inst_by_name $name]
+      set clock_net [[$flop findITerm CLK] getNet]
+      if {$clock_net ne "NULL" && $clock_net eq [[[dict get $inst_by_name $next] findITerm CLK] getNet]
+          && [ungated_leaf $clock_net]} {
+        lappend candidates $flop
+      }
     }
   }
-  set anchor [nearest $inst $candidates]
+  if {[llength $candidates] == 0} {
+    error "no ungated flop on the shortest chains [join $shortest_chains {, }] ($shortest flops) has a\
+      successor on its own leaf, so [$inst getName] has no place in a chain"
+  }
+  lassign [nearest $inst $candidates] anchor distance
   set anchor_name [string map {\\ {}} [$anchor getName]]
   set chain {}
   dict for {number entry} $chains {
@@ -319,6 +310,9 @@ foreach inst $ordered {
   }
   lassign [dict get $chains $chain] clock flops
   set successor [dict get $inst_by_name [lindex $flops [expr {$position + 1}]]]
+  set clock_net [[$anchor findITerm CLK] getNet]
+  [$inst findITerm CLK] connect $clock_net
+  [$inst findITerm SE] connect [[$anchor findITerm SE] getNet]
 
   # Hold repair may have put delay cells on the link, so the new flop takes the net at the
   # successor's SI, once that is traced back through buffers to the anchor's QN.
@@ -340,11 +334,14 @@ foreach inst $ordered {
   [$successor findITerm SI] disconnect
   [$successor findITerm SI] connect [[$inst findITerm QN] getNet]
   dict set touched [$shift_net getName] 1
+  dict set cut_nets [$shift_net getName] 1
   dict set touched [[[$inst findITerm QN] getNet] getName] 1
   set name [string map {\\ {}} [$inst getName]]
   dict set inst_by_name $name $inst
   dict set chains $chain [list $clock [linsert $flops [expr {$position + 1}] $name]]
-  lappend insertions "$name into chain $chain behind $anchor_name"
+  lappend insertions [format "%s into chain %d behind %s on %s, %.1f um away, nearest of %d candidates on chains %s" \
+    $name $chain $anchor_name [$clock_net getName] [expr {$distance / double($dbu)}] [llength $candidates] \
+    [join $shortest_chains ,]]
 }
 
 file mkdir $pnr_dir
@@ -367,6 +364,10 @@ foreach chain [lsort -integer [dict keys $chains]] {
 close $channel
 foreach line $insertions {
   puts "eco: scan: $line"
+}
+foreach chain [lsort -integer [dict keys $chains]] {
+  lassign [dict get $chains $chain] clock flops
+  puts "eco: scan: chain $chain on $clock, [llength $flops] flops"
 }
 
 # LEGALIZATION AND REPAIR
@@ -412,9 +413,29 @@ repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utili
 if {[worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0 -max_utilization $max_utilization
 }
+set setup_cells [expr {[llength [$block getInsts]] - $before_repair}]
+
+# HOLD
+# Scan enable is freed as in the base's hold repair, so that the new shift links are padded too.
+# Base cells stay untouchable and only the base nets that the change touches are freed, so the pass
+# inserts and sizes new cells only. Nets that setup repair took out are skipped.
+set touched_nets [lmap name [dict keys $touched] {
+  expr {[$block findNet $name] ne "NULL" ? $name : [continue]}
+}]
+unset_dont_touch [get_nets $touched_nets]
+unset_case_analysis [get_ports $scan_enable]
+set_false_path -from [get_ports $scan_enable]
+unset_dont_use $hold_cells
+puts [format "eco: hold before repair: %.1f ps slow, %.1f ps fast" \
+  [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+set before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization {*}$hold_repair_options
+set hold_cells_added [expr {[llength [$block getInsts]] - $before_hold}]
+puts [format "eco: hold after repair: %.1f ps slow, %.1f ps fast, %d cells" \
+  [worst_slack -min -corner slow] [worst_slack -min -corner fast] $hold_cells_added]
+read_sdc $sdc_file
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
-set repair_cells [expr {[llength [$block getInsts]] - $before_repair}]
 set new_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $base_names [$inst getName]]} {
@@ -425,7 +446,8 @@ detailed_placement
 lock_base PLACED
 check_placement -verbose
 
-puts "eco: [dict size $new_cells] cells added ([llength $new_flops] flops, $repair_cells by repair), $moved_loads loads moved"
+puts "eco: [dict size $new_cells] cells added ([llength $new_flops] flops, $setup_cells by setup repair,\
+  $hold_cells_added by hold repair), $moved_loads loads moved"
 set channel [open $pnr_dir/touched_nets.txt w]
 foreach inst [dict keys $new_cells] {
   foreach iterm [$inst getITerms] {

@@ -3,3 +3,6 @@ set base_dir [setting_from_env BASE_DIR build/pnr]
 set edits_file [setting_from_env EDITS build/eco/carry/edits.tcl]
 set eco_setup_margin 20                ;# ps, over the reserve, while repairing the new logic
 set eco_slew_margin 10                 ;# percent, for the routed wires of the new loads
+# The revision's hold pass keeps only 2 ps in hand, because every hold cell counts against the 300
+# added cells, and the new paths that come near hold are short, so routing moves them by about 1 ps.
+set eco_hold_margin 2                  ;# ps, at both corners

@@ -78,7 +78,7 @@ reason = "the six flops of the new rule hang on existing clock leaves of clk_cor
 figure = "cells_added"
 max = 300
 
-# 2% of the 65,038 placed instances of the base
+# 2% of the 61,123 placed instances of the base, taps and macros left out (release 1.1 layout)
 [[goal]]
 figure = "cells_moved"
-max = 1300
+max = 1222
