@@ -123,7 +123,10 @@ set route_hold_floor -5                ;# ps at both corners
 set extraction_rules $platform_dir/rcx_patterns.rules
 
 # POST-ROUTE HOLD
-set routed_hold_margin 3               ;# ps at FF on extracted wires, what the late change may take
+# The late change lowered no base endpoint's hold at FF by more than 1.83 ps (run hold-change-1), and
+# sign-off's minimum-RC extraction gives endpoints near the margin up to 3.7 ps less than this flow's
+# own (run extraction-1), so the base keeps 6 ps at FF on its own extraction.
+set routed_hold_margin 6
 
 # FINISH
 # Plain fillers of each flavour, since decap cells placed after routing can break spacing to wires.
