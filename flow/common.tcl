@@ -551,3 +551,49 @@ proc route_in_detail {stage} {
   }
   puts "$stage: $markers router violations, $antennas antenna violations"
 }
+
+# MACRO PATHS
+proc worst_path_slack {pins kind corner} {
+  set paths [find_timing_paths -to $pins -path_delay $kind -corner $corner -group_path_count [llength $pins] \
+    -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    error "no $kind path reaches [llength $pins] macro pins at $corner"
+  }
+  return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+}
+
+proc macro_inputs {inst} {
+  global macro_clock_pins
+  set name [string map {[ \\[ ] \\]} [$inst getName]]
+  set pins {}
+  foreach pin [get_pins $name/*] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ni $macro_clock_pins} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Each macro's clock ahead of the mean register arrival, and the worst paths into and out of it
+proc report_macro_paths {report} {
+  set channel [open $report w]
+  puts $channel [format "%-44s %8s %8s %9s %9s %9s %9s" macro ahead_ff ahead_ss write_hold write_setup \
+    read_hold read_setup]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [string map {[ \\[ ] \\]} [$inst getName]]
+    set clock [get_pins $name/wclk]
+    set reads [get_pins $name/rclk]
+    set inputs [macro_inputs $inst]
+    set read_hold [get_property [lindex [find_timing_paths -from $reads -path_delay min -corner fast] 0] slack]
+    set read_setup [get_property [lindex [find_timing_paths -from $reads -path_delay max -corner slow] 0] slack]
+    puts $channel [format "%-44s %8.1f %8.1f %9.1f %9.1f %9.1f %9.1f" [$inst getName] \
+      [expr {[mean_clock_arrival clk_core fast] - [clock_arrival $clock fast]}] \
+      [expr {[mean_clock_arrival clk_core slow] - [clock_arrival $clock slow]}] \
+      [worst_path_slack $inputs min fast] [worst_path_slack $inputs max slow] $read_hold $read_setup]
+  }
+  close $channel
+  puts "report: $report"
+}

@@ -166,27 +166,6 @@ proc tree_nets {port} {
   return $found
 }
 
-proc worst_path_slack {pins kind corner} {
-  set paths [find_timing_paths -to $pins -path_delay $kind -corner $corner -group_path_count [llength $pins] \
-    -endpoint_path_count 1]
-  if {[llength $paths] == 0} {
-    error "no $kind path reaches [llength $pins] macro pins at $corner"
-  }
-  return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
-}
-
-proc macro_inputs {inst} {
-  global macro_clock_pins
-  set name [string map {[ \\[ ] \\]} [$inst getName]]
-  set pins {}
-  foreach pin [get_pins $name/*] {
-    if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ni $macro_clock_pins} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
 estimate_parasitics -placement
 set candidates {}
 foreach port [lsort -unique [lmap {inst pins} $macro_clocks {lindex $pins 1}]] {

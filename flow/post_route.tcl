@@ -76,3 +76,4 @@ read_spef -corner fast $pnr_dir/post_route.spef
 read_sdc $sdc_file
 report_stage post_route
 report_corners post_route
+report_macro_paths $pnr_dir/reports/macro_paths_post_route.rpt
