@@ -1,31 +1,31 @@
 name,figure,value
 langur_d2h,bench_line_requests_mps,900.09
 langur_d2h,bench_request_latency_cycles,5
-langur_d2h,cell_area_um2,8797.16
+langur_d2h,cell_area_um2,8446.19
 langur_d2h,core_area_um2,23145.2
 langur_d2h,die_area_um2,24497
 langur_d2h,excepted_endpoints,8
 langur_d2h,exceptions,4
-langur_d2h,hold_slack_ns,0.005812
+langur_d2h,hold_slack_ns,0.004126
 langur_d2h,max_delays_ns,1.111
 langur_d2h,period_ns,1.111
-langur_d2h,power_mw,46.3288
-langur_d2h,setup_slack_ns,0.150543
+langur_d2h,power_mw,46.1408
+langur_d2h,setup_slack_ns,0.119356
 langur_d2h,synth_cells,48903
 langur_d2h,timed_endpoints,35910
-langur_d2h,wire_length_um,681205
+langur_d2h,wire_length_um,682076
 langur_d2h_eco,bench_line_requests_mps,900.09
 langur_d2h_eco,bench_request_latency_cycles,5
-langur_d2h_eco,cell_area_um2,8829.44
+langur_d2h_eco,cell_area_um2,8478.17
 langur_d2h_eco,core_area_um2,23145.2
 langur_d2h_eco,die_area_um2,24497
 langur_d2h_eco,excepted_endpoints,8
 langur_d2h_eco,exceptions,4
-langur_d2h_eco,hold_slack_ns,0.005813
+langur_d2h_eco,hold_slack_ns,0.004126
 langur_d2h_eco,max_delays_ns,1.111
 langur_d2h_eco,period_ns,1.111
-langur_d2h_eco,power_mw,46.3563
-langur_d2h_eco,setup_slack_ns,0.0771
+langur_d2h_eco,power_mw,46.1718
+langur_d2h_eco,setup_slack_ns,0.087517
 langur_d2h_eco,synth_cells,48913
 langur_d2h_eco,timed_endpoints,35934
-langur_d2h_eco,wire_length_um,686019
+langur_d2h_eco,wire_length_um,686553
