@@ -3,7 +3,7 @@ Langur-D2H design review
 ============================
 
 The plan was reviewed before design work by working concrete cases through it, and the settled micro-architecture was reviewed again in the same way.
-DR-1 to DR-13 come from the first review and RC-1 to RC-6 from the second.
+DR-1 to DR-13 come from the first review and RC-1 to RC-6 from the second. DR-14 to DR-18 come from the review of release 1.1, which recovers the base's hold-repair area.
 Every fix below is part of the specification.
 
 Covers are testbench runs (``+test=NAME``), the Murphi models in ``formal/`` and flow runs.
@@ -123,3 +123,48 @@ Plan review
      - serious
      - The integration notes limit the pin skew to 10 ps at every corner, and the SDC adds it to the uncertainty between the clocks in both directions
      - Sign-off timing of route-19 (run signoff-1) with the added uncertainty passes setup and hold at SS, TT and FF in both modes, with +5.8 ps of hold at FF
+
+
+Release 1.1 review
+==================
+
+Release 1.1 keeps the RTL, testbench, outline, pins, macros and power grid of release 1.0.1, and
+changes the base layout's scan order, clock tree and hold repair, then makes the snoop-priority
+revision again on the new routed base. The figures below are from the release layout (layout-7,
+commit 27f4f94) and its hold-repair report (run hold-2), see ``runs/hold_repair.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - DR-14
+     - After a leaf-by-leaf restitch all flops of one leaf sit in one chain, so the revision's six flops, which lie together in the arbiter, all take one chain when they hang on their nearest ungated leaf: 1,112 flops against 1,106, and the chain-balance check fails
+     - serious
+     - The revision takes a shortest chain first, then the nearest ungated flop of that chain whose successor shares its leaf, and hangs the new flop on that leaf. The base's restitch spreads the arbiter's ungated leaves over the core chains
+     - The revision's six flops went to four chains, 0.4 to 31.2 um from their anchors; its floorplan and scan check passes with chains of 1,107 and 1,108 flops, and the scan flush passes through all 8 chains of its final netlist (``make eco-checks``)
+   * - DR-15
+     - A post-route hold repair that leaves base endpoints at 0 to +1 ps at FF gives the revision, which may not touch base cells, no hold; reusing the base's post-route stage in the revision would move base cells and the frozen clock buffers
+     - serious
+     - The base's post-route stage (``flow/post_route.tcl``) repairs to 6 ps at FF on its own extraction: the largest fall of a base endpoint caused by the revision (1.83 ps, run hold-change-1) and the largest loss of sign-off's minimum-RC extraction against the flow's near the margin (3.71 ps, run extraction-1). The revision has its own hold pass with base cells and untouched base nets locked, counted within its 300 cells
+     - Sign-off's slack check gives +4.1 ps of hold at FF on the base and on the revision, whose hold pass added no cell (264 cells added in all) and whose frozen check passes
+   * - DR-16
+     - With the queue macros clocked no later than the mean register arrival, a write pin's 38 ps from clock to pin still falls about 20 ps short of the 50 ps macro hold and 8 ps uncertainty, which keeps most of the macro-input cells and misses the 210 um2 target in the estimate
+     - serious
+     - The tree's stage moves each macro's clock buffer up the tree, by timing query, to the net that puts the macro ahead of its writers by what its worst input needs at FF, while every path into the macro keeps the 110 ps reserve at SS
+     - Run hold-2: 478 cells on 432 of 1,656 macro inputs (2,308 in hold-1), 2,130 hold-repair cells and 149.0 um2 in all. The write pins keep at least 401.9 ps of setup at SS on the queue macros and 205.2 ps on the tag macros (``reports/macro_paths_post_route.rpt``)
+   * - DR-17
+     - The revision's moved-cells goal counts 2% of the old base's 65,038 cells, so a revision that moves 1,250 cells on a base of about 61,000 passes sign-off and breaks the requirement
+     - moderate
+     - The goal is 2% of the new base's 61,123 placed cells, taps and macros left out: 1,222
+     - ``signoff/langur_d2h_eco.toml`` and the revision's goals check in sign-off
+   * - DR-18
+     - The floorplan and scan check read the detail-placed DEF against a chain file that the restitch after the tree rewrites, so a chain whose length moved fails, while the shipped chains are checked only by the scan flush
+     - moderate
+     - Each stitch writes its own chain file (``scan_chains_place.txt`` after placement, ``scan_chains.txt`` after the tree), and sign-off's build runs the check on the final layout with the final chain file (``make check-floorplan-final``)
+     - ``make check-floorplan-final`` passes on layout-7, and fails on a copy of the chain file in which chain 4 is one flop longer (``FAIL scan: chain 4 is clk_core, 1106 flops, parity 0, but ... records clk_core 1107 0``)
+

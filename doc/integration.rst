@@ -201,17 +201,17 @@ Each revision's chain file (``scan_chains.txt`` beside its final layout) gives e
      - Base, flops
      - Snoop priority, flops
    * - 0
+     - 1,107
+     - 1,108
+   * - 1, 2
+     - 1,107
+     - 1,107
+   * - 3
      - 1,106
      - 1,108
-   * - 1, 3
+   * - 4, 5, 6
      - 1,106
      - 1,107
-   * - 2, 4, 6
-     - 1,107
-     - 1,107
-   * - 5
-     - 1,106
-     - 1,108
    * - 7 (``clk_axil``)
      - 175
      - 175

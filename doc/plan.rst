@@ -502,6 +502,7 @@ Clocking
 
 ``clk_core`` enters on the north edge and is driven to a root at the centre, from which a balanced tree reaches every register.
 The macro clock pins hang on the register tree, not on a tree of their own.
+Each macro is clocked from the tree net that puts it ahead of the registers that write it, by what its worst input needs for the macro's 50 ps of hold at FF, as far as every path into the macro keeps the override stage's 110 ps at SS.
 
 ``clk_axil`` also enters on the north edge and drives the AXI4-Lite slave and its registers along that edge.
 Its tree is balanced to the insertion delay of ``clk_core`` at the registers, because configuration and status paths cross between the domains in every cycle and the skew between the trees counts in both their setup and hold.
@@ -517,6 +518,8 @@ Scan
 Every flop is a mux-D scan flop (SDFH), whose output is inverted, so the chains invert.
 A bit shifted through a chain of N flops comes out inverted when N is odd, and the shift simulation expects that.
 The chains are stitched after placement by location, and ``scan_out`` is tied to 0 in the RTL until then.
+They are stitched again after the clock tree, clock gate by clock gate and leaf by leaf, so that nearly every shift link joins two flops of one leaf, and the grant arbiter's ungated leaves are shared out over chains 0 to 6.
+Each stitch writes its own chain file, and the final layout's is the one that ships.
 
 .. list-table::
    :header-rows: 1
@@ -699,6 +702,9 @@ Hold
 
 Hold uncertainty is 8 ps at SS and FF, and between the two clocks the pin skew is added to it.
 The macro pins need about 50 ps of hold at every corner (estimate, from the typical-only Liberty).
+Hold repair ahead of routing aims 6 ps above zero, the loss measured between global routes and extraction at FF.
+After routing, the base is repaired on its extracted parasitics to 6 ps at FF, which covers what the snoop-priority revision takes from a base endpoint and the difference between the flow's extraction and sign-off's.
+Each input port short of hold gets one delay cell of the size it needs.
 
 Other limits
 ------------

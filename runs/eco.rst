@@ -300,6 +300,96 @@ Release 1.0 still builds from its own commit: in run rebuild-1, ``make gds eco-g
 checkout of 52bfb69 with an empty build folder rebuilt both layouts in 9 minutes, and both final
 DEFs equal those of signoff-5 and signoff-6 by SHA-256.
 
+Release 1.1
+-----------
+
+Release 1.1 rebuilds the base with its chains stitched again by clock leaf, its queue macros clocked
+ahead and a post-route hold repair (``runs/hold_repair.rst``), and the revision is made again on the
+new routed base with the same patch and the same stages. Two rules of the stages changed:
+
+- Each new flop takes a shortest ``clk_core`` chain first, then the nearest ungated flop of that chain
+  whose successor hangs on the same leaf, and joins that leaf and scan enable between the two. The
+  old rule took the clock of the nearest ungated flop anywhere and could put all six flops on one
+  chain once the base's chains run leaf by leaf.
+- A hold pass at both corners follows the setup repair, with the base cells and the untouched base
+  nets locked, to a 2 ps margin. Its cells count with the others.
+
+On the base of layout-7 the insertion found these anchors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - New flop
+     - Chain
+     - Behind
+     - Leaf
+     - Distance (um)
+   * - ``armed_entry[0]``
+     - 3
+     - ``u_window.blocked[2]``
+     - ``clknet_leaf_66_clk_core``
+     - 0.4
+   * - ``armed_entry[1]``
+     - 6
+     - ``u_window.closing[11]``
+     - ``clknet_leaf_61_clk_core``
+     - 8.2
+   * - ``snoop_armed``
+     - 4
+     - ``u_window.attached[147]``
+     - ``clknet_leaf_140_clk_core``
+     - 23.4
+   * - ``armed_entry[2]``
+     - 5
+     - ``u_arbiter.grant_q[3]``
+     - ``clknet_leaf_117_clk_core``
+     - 31.2
+   * - ``armed_entry[4]``
+     - 3
+     - ``u_issue.rec_entry_q[4]``
+     - ``clknet_leaf_137_clk_core``
+     - 1.4
+   * - ``armed_entry[3]``
+     - 0
+     - ``g_engine[9].u_queue.held_hit_q``
+     - ``clknet_leaf_67_clk_core``
+     - 1.1
+
+The chains hold 1,108, 1,107, 1,107, 1,108, 1,107, 1,107 and 1,107 flops on ``clk_core`` and 175 on
+``clk_axil``. The revision adds 264 cells (6 flops, 250 carried cells and slew buffers, 8 from setup
+repair and none from the hold pass, whose worst endpoint at FF on global routes was a base endpoint
+at +0.9 ps that it may not touch). It moves 50 loads, touches 477 nets and routes the wires of 207
+again, with 0 router and 0 antenna violations. Sign-off counts 264 cells added, none removed,
+resized or moved, and 502 nets rerouted, against limits of 300 added and 1,222 moved (2% of the new
+base's 61,123 placed cells). The worst clock pin slew at TT stays 35.5 ps (limit 60), with the new
+flops at most 31.2 um from their anchors.
+
+On the released base, the same rule had found anchors up to 133.5 um away, because that base's
+chains ran by location and chains 0, 1 and 3 had no arbiter flop, and sign-off's clock check then
+failed on the slew at those flops (104.2 ps at TT). That trial was not kept; on the new base the
+restitch spreads the arbiter's ungated leaves over the core chains.
+
+The override stage on the routed revision keeps 68.3 ps at SS (``make eco-loop-report``, pools
+group), against 138.9 ps on the base, so the change uses at most 70.6 ps of the 110 ps reserve.
+
+Run signoff-7 is the whole ``make signoff`` of release 1.1 from a clean checkout of 27f4f94 with an
+empty build folder, with ``--record``, in 103 minutes at ``-j 8``. Both final DEFs equal those of
+layout-7 (SHA-256 8bfa9487a81eb17f for the base and b18cde2b1cf7f6d5 for the revision, first 16 hex
+digits). Both configurations passed, and the project's own checks passed on both revisions:
+
+.. code-block:: text
+
+   SIGNOFF PASS langur_d2h_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS langur_d2h: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   pass scan: 7920 flops on 8 chains (base), 7926 (revision); scan flush: 0 failures on both
+   spoiled chain file: FAIL scan: chain 4 is clk_core, 1106 flops, parity 0, but ... records clk_core 1107 0
+   reset check: 13 control ports over 200 cycles after 16 reset cycles, 0 unknown (both netlists)
+   slvt share: pass, 12.3% (base) and 12.5% (revision) against a limit of 25%
+
+The record check wrote the figures to ``runs/signoff.csv`` instead of comparing them, which is what
+``--record`` does; the renewed file is commit c85c3a3. The revision's setup at SS is +87.5 ps, hold
++4.1 ps at FF and +20.9 ps at SS, and its power 46.172 mW.
+
 Unit bench of the level
 -----------------------
 

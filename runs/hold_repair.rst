@@ -593,3 +593,297 @@ The estimate leaves out the following:
 - The input port cells use mean delays from today's paths, and the input registers' skew bar was
   not checked.
 - The power split is one TT run on the workload's activity of signoff-6.
+
+Release 1.1 layouts
+-------------------
+
+We judged each change on the stage summaries after the clock tree and on global routes, where
+``report_corners`` now also counts the delay cells (HB masters) and their area, before any detailed
+routing. Every layout below ran from the released synthesized netlist, floorplan and placement, on 8
+threads, and each took 2 to 4 minutes to the routed database. Layouts 1 to 5 ran on changes that
+were committed together as 540f77b. The counts are the summaries' delay
+cells, which include the inserted and the resized ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Change
+     - Delay cells after the tree
+     - Delay cells on global routes
+     - Hold at FF, routed (ps)
+     - Setup at SS, routed (ps)
+     - Decided
+   * - hold-1 (released)
+     - chains by location, macros at leaf depth, 10 ps margin
+     - 
+     - 7,026 (484.3 um2)
+     - +4.5
+     - +138.3
+     - the starting point
+   * - layout-1
+     - chains by gate and leaf, macros ahead by query, one delay cell an input, 6 ps margin
+     - 2,110 (140.1 um2)
+     - 4,242 (267.8 um2)
+     - +2.1
+     - +66.2
+     - the tree's stage holds what was planned; global routes doubled it
+   * - layout-2
+     - the override stage's reserve kept through hold repair
+     - 2,110
+     - 4,241
+     - 
+     - 
+     - no change: hold repair was not what cost the reserve
+   * - probe
+     - reserve measured after each step of the tree's stage
+     - 
+     - 
+     - 
+     - 
+     - the input delay cells took 5 override-stage endpoints to -32 ps
+   * - layout-3
+     - an input's delay cell taken back or held smaller where it costs setup or the reserve
+     - 2,110
+     - 4,178 (263.9 um2)
+     - +9.2
+     - +55.5
+     - the tree's stage ends with the reserve; global routes still miss it by 18 ps
+   * - layout-4
+     - the tree's setup repair keeps 25 ps more
+     - 2,113
+     - 4,216 (266.1 um2)
+     - +8.7
+     - +136.8
+     - only 2 endpoints miss on global routes, and 1,292 delay cells still come there
+   * - probe
+     - global routes: endpoints below the margin, and a repair confined to them
+     - 
+     - 
+     - 
+     - 
+     - 33 endpoints below 6 ps; 9 cells cure them, where the default repair pads 1,289 more
+   * - layout-5
+     - hold repair confined to endpoints below the margin
+     - 1,420 (98.0 um2)
+     - 1,772 (120.2 um2)
+     - +0.4
+     - +87.9
+     - kept
+   * - layout-6
+     - post-route hold repair on extracted wires to 3 ps (commit 540f77b)
+     - 
+     - 1,780 after it (120.7 um2)
+     - +3.3
+     - +87.9
+     - sign-off's own extraction gave +0.8 ps at FF, too little for the revision
+   * - layout-7
+     - post-route hold repair to 6 ps (commits e55c4e2 and 27f4f94)
+     - 1,420
+     - 1,907 after it (128.1 um2)
+     - +5.6
+     - +87.9
+     - the release layout; sign-off's slack check gives +4.1 ps at FF on base and revision
+
+- In layout-1 the setup repair on global routes found 38 endpoints short of the override stage's
+  reserve (-37 ps), resized 24,784 cells, and the hold repair after it added 1,291 delay cells.
+  Timing the tree's database on global routes showed only 33 endpoints below the 6 ps margin at FF,
+  so it was the repair's padding of endpoints that met the margin, not the wires, that took the
+  cells. The option that confines the repair to the endpoints below the margin is kept in the
+  tool's own options file.
+- The input delay cells are sized by query. 1,040 inputs were short of hold at FF: 439 took the
+  smallest delay cell, 503 the second, 95 the third and 3 the largest, and none was taken back for
+  setup in layout-5.
+- From layout-3 on, every layout kept the override stage's reserve after the tree. On the routed
+  layout-7 the override stage keeps at least 138.9 ps (``make loop-report-routed``).
+
+Extraction against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow extracts its routed layouts once, with the kit's rules, and times both corners on that.
+Sign-off extracts the FF corner at minimum RC. On layout-6 we timed every endpoint at FF in the
+func mode with both extractions (run extraction-1, ``scripts/hold_change.tcl`` and
+``hold_change.py``, the flow's extraction as the base). The worst hold went from +3.53 ps in the
+flow's extraction to +0.79 ps in sign-off's, on ``g_engine[6].u_queue.u_queue.u_macro/wdata_in[9]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints below, in the flow's extraction
+     - Endpoints
+     - Sign-off's less the flow's, least / 1% / 10% / median (ps)
+   * - 6 ps
+     - 100
+     - -3.71 / -2.22 / -1.32 / -0.21
+   * - 10 ps
+     - 575
+     - -3.71 / -2.04 / -1.48 / -0.36
+
+The macro inputs lose most (median -1.32 ps of 125 below 10 ps), since their write data run on
+long wires from the queue registers. The post-route margin was therefore raised from 3 ps to 6 ps:
+the 1.83 ps that the revision took from a base endpoint in hold-change-1, and the 3.71 ps of this
+run, rounded up.
+
+Run hold-2
+----------
+
+Run hold-2 is the hold-repair report on the final base of release 1.1 (layout-7, commit 27f4f94),
+timed at FF with the post-route stage's parasitics. The same layout was built again from a clean
+checkout in run signoff-7, with the same final DEF by SHA-256, and sign-off passed it. The before
+figures are those of release 1.0.1 (hold-1, signoff-6 and power-before-1), the after figures those
+of hold-2, signoff-7 and power-after-1.
+
+::
+
+  hold repair cells: 2130 of 61123 placed cells (3.5%), 149.0 of 8446.2 um2 (1.8%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Release 1.1
+     - Target
+   * - Hold-repair cells
+     - 7,026
+     - 2,130
+     - at most 3,000
+   * - Hold-repair area (um2)
+     - 484.3
+     - 149.0
+     - at most 210
+   * - Placed cells
+     - 65,038
+     - 61,123
+     - 
+   * - Standard-cell area (um2)
+     - 8,797.2
+     - 8,446.2
+     - 
+   * - Utilization
+     - 56.6%
+     - 55.1%
+     - 
+   * - Setup at SS, func / shift (ps)
+     - +150.5 / +1,058.8
+     - +119.4 / +1,057.8
+     - at least 0
+   * - Setup at FF, func / shift (ps)
+     - +258.7 / +1,082.8
+     - +238.4 / +1,082.2
+     - at least 0
+   * - Hold at SS, func / shift (ps)
+     - +17.6 / +17.6
+     - +21.8 / +21.8
+     - at least 0
+   * - Hold at FF, func / shift (ps)
+     - +5.8 / +5.8
+     - +4.1 / +4.1
+     - at least 0
+   * - Override stage at SS, routed (ps)
+     - 138.3
+     - 138.9
+     - at least 110
+   * - Port-register skew (ps)
+     - 11.2
+     - 16.9
+     - within the locked bar
+   * - Clock skew at the registers (ps)
+     - 19.5
+     - 29.9
+     - 
+   * - SLVT share
+     - 2.4%
+     - 12.3%
+     - at most 25%
+   * - TT workload power (mW)
+     - 46.329
+     - 46.141
+     - at most 46.33
+   * - Clock network (mW)
+     - 3.023
+     - 2.792
+     - 
+   * - Registers (mW)
+     - 3.794
+     - 3.816
+     - 
+   * - Combinational logic (mW)
+     - 3.314
+     - 3.423
+     - 
+   * - Hold-repair cells (mW)
+     - 0.129
+     - 0.040
+     - 
+   * - Macros (mW)
+     - 36.068
+     - 36.070
+     - 
+
+Every target is met. The cells by cause, from the report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Endpoints
+     - Repaired
+     - Cells in hold-1
+     - Cells in hold-2
+   * - Shift link, QN to the next flop's SI
+     - 7,912
+     - 45
+     - 2,530
+     - 46
+   * - Register file macro input
+     - 1,656
+     - 432
+     - 2,308
+     - 478
+   * - From an input port
+     - 1,200
+     - 1,161
+     - 1,966
+     - 1,537
+   * - Register to a functional D input
+     - 6,737
+     - 80
+     - 211
+     - 120
+   * - ``scan_in`` to the first flop
+     - 8
+     - 6
+     - 11
+     - 10
+   * - Output ports and clock gate enables
+     - 440
+     - 1
+     - 0
+     - 1
+
+- The shift links now join two flops of one leaf in 7,241 of 7,912 links, and two flops of one
+  clock gate in 440 more. Only 77 links cross between clock gates (2,967 before), and 45 links
+  took a cell.
+- The macro inputs kept 478 cells where hold-model-1 estimated 16. The model moved each queue macro
+  ahead by its own need, while the tree offers only the arrivals of its nets within 40 um of the
+  macro. At FF the queue macros ended between 8.4 ps behind and 30.9 ps ahead of the mean register
+  arrival, 10 of the 16 less than 7 ps ahead (``reports/macro_paths_post_route.rpt``). Their write
+  pins keep at least 401.9 ps of setup at SS, the tag macros' at least 205.2 ps, and the read data
+  at least 148.3 ps of hold at FF.
+- The inputs took 1,537 cells where the model estimated 1,164. 1,040 inputs got their one delay
+  cell, and repair then made delay cells of 256 port buffers and added others where one cell was
+  not enough for every endpoint of the port.
+- The SLVT share rose from 2.4% to 12.3%, because the tree's setup repair keeps 25 ps more on the
+  override stage's paths and resizes the design to do so. Leakage at TT rose from 0.089 to 0.132 mW
+  of the workload's power.
+- The power by group comes from ``make power-groups`` on signoff-7's activity and TT extraction
+  (run power-after-1). It gives 46.141 mW in all, sign-off's figure.
+
+The revision on this base (run hold-change-2, ``make hold-change`` on the parasitics of signoff-7)
+lowered no base endpoint's hold at FF by more than 3.77 ps, and only 9 endpoints by more than 2 ps,
+none of them within 15 ps of zero. The least hold slack at FF is +4.13 ps on the base and on the
+revision, so the 6 ps margin of the post-route stage left the revision its hold.
+
+Not checked: the report was run at FF alone, since the cells are counted there; SS hold is
+sign-off's (+21.8 ps).

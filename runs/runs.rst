@@ -378,3 +378,183 @@ named in the last column gives the cause and the fix.
      - not checked
      - 24,497 die
      - ``eco.rst``
+   * - power-before-1
+     - e114c6f
+     - ``make power-groups`` on the released base (layout of signoff-6, 23b498d): TT workload power by group, 46.329 mW in all, 0.129 mW of it in hold-repair cells
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0
+     - 24,497 die
+     - ``hold_repair.rst``
+   * - hold-model-1
+     - e114c6f
+     - hold-repair report with the planned changes modelled, on the released base: 1,294 cells and 91.1 um2 at a 6 ps margin (estimate)
+     - +150.5 at SS
+     - 0
+     - +5.8 at FF
+     - none
+     - 0
+     - 24,497 die
+     - ``hold_repair.rst``
+   * - hold-change-1
+     - e114c6f
+     - hold slack of every endpoint of both released revisions at SS and FF in both modes: no base endpoint fell by more than 1.83 ps at FF
+     - +150.5 and +77.1 at SS
+     - 0
+     - +5.8 at FF
+     - none
+     - 0
+     - 24,497 die
+     - ``hold_repair.rst``
+   * - layout-1
+     - 540f77b (uncommitted)
+     - chains by gate and leaf, macro clocks by query, one delay cell an input, 6 ps margin, to detailed route: 4,242 delay cells after global-route repair
+     - +66.2 routed
+     - 0
+     - +2.1 at FF, own extraction
+     - none
+     - not recorded
+     - 24,497 die
+     - ``hold_repair.rst``
+   * - layout-2
+     - 540f77b (uncommitted)
+     - override stage's reserve kept through hold repair: no change
+     - +66.2 routed
+     - 0
+     - +2.1 at FF
+     - none
+     - not recorded
+     - 24,497 die
+     - ``hold_repair.rst``
+   * - layout-3
+     - 540f77b (uncommitted)
+     - input delay cells taken back where they cost setup or the reserve: 4,178 delay cells
+     - +55.5 routed
+     - 0
+     - +9.2 at FF
+     - none
+     - not recorded
+     - 24,497 die
+     - ``hold_repair.rst``
+   * - layout-4
+     - 540f77b (uncommitted)
+     - tree's setup repair keeps 25 ps more: 4,216 delay cells, still 1,292 padded on global routes
+     - +136.8 routed
+     - 0
+     - +8.7 at FF
+     - none
+     - not recorded
+     - 24,497 die
+     - ``hold_repair.rst``
+   * - layout-5
+     - 540f77b (uncommitted)
+     - hold repair confined to endpoints below the margin: 1,772 delay cells
+     - +87.9 routed
+     - 0
+     - +0.4 at FF
+     - none
+     - not recorded
+     - 24,497 die
+     - ``hold_repair.rst``
+   * - layout-6
+     - 540f77b
+     - post-route hold repair to 3 ps on the flow's extraction: 1,780 delay cells
+     - +87.9 routed
+     - 0
+     - +3.3 at FF; +0.8 in sign-off's slack check
+     - none
+     - not recorded
+     - 24,497 die
+     - ``hold_repair.rst``
+   * - extraction-1
+     - 540f77b
+     - hold of every endpoint of layout-6 at FF with the flow's and sign-off's extraction: sign-off's up to 3.71 ps less near the margin
+     - not timed
+     - not timed
+     - +3.53 flow, +0.79 sign-off
+     - none
+     - 0
+     - 24,497 die
+     - ``hold_repair.rst``
+   * - layout-7
+     - 27f4f94
+     - post-route hold repair to 6 ps: 1,907 delay cells; the release layout, with the revision on it
+     - +87.9 routed; sign-off's check +119.4 (base), +87.5 (revision)
+     - 0
+     - +5.6 at FF; +4.1 in sign-off's check, both revisions
+     - none
+     - 0
+     - 24,497 die
+     - ``hold_repair.rst``
+   * - hold-2
+     - 27f4f94
+     - hold-repair report on the final base of layout-7: 2,130 hold-repair cells, 149.0 um2 (targets 3,000 and 210)
+     - not timed
+     - not timed
+     - +5.6 at FF, own extraction
+     - none
+     - 0
+     - 24,497 die
+     - ``hold_repair.rst``
+   * - ci-1
+     - 7eb33f1 and 84bd826
+     - CI on a clean clone with make -j 8: 7 min 24 s against 30 min 56 s unchanged, same outputs, both under load
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - none
+     - ``README.md``
+   * - rebuild-2
+     - 23b498d
+     - ``make gds eco-gds`` from a clean checkout of release 1.0.1 with an empty build folder, 9 min 17 s, final DEFs equal to signoff-6 by SHA-256
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not checked
+     - 24,497 die
+     - ``eco.rst``
+   * - ci-2
+     - 27f4f94
+     - CI (``.ci/run``, empty HOME, ``CI_JOBS=6``) on a clean checkout, beside signoff-7: pass in 6 min 12 s
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - none
+     - ``README.md``
+   * - signoff-7
+     - 27f4f94
+     - ``make signoff`` with ``--record`` from a clean checkout of release 1.1 with an empty build folder, 103 minutes: SIGNOFF PASS on both, own checks pass, final DEFs equal to layout-7
+     - +119.4 (base), +87.5 (revision) at SS
+     - 0
+     - +4.1 at FF, both
+     - none
+     - 0
+     - 24,497 die; 264 cells added, 0 moved
+     - ``eco.rst``
+   * - power-after-1
+     - c85c3a3
+     - ``make power-groups`` on signoff-7's base: 46.141 mW, 0.040 mW of it in hold-repair cells
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0
+     - 24,497 die
+     - ``hold_repair.rst``
+   * - hold-change-2
+     - c85c3a3
+     - ``make hold-change`` on signoff-7's layouts at FF: no base endpoint fell by more than 3.77 ps, least hold +4.13 ps on both
+     - not timed
+     - not timed
+     - +4.1 at FF
+     - none
+     - 0
+     - 24,497 die
+     - ``hold_repair.rst``
