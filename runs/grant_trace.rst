@@ -4,10 +4,10 @@ Grant-trace regression and revision comparison
 The grant trace (``trace_valid``, ``trace_engine``, ``trace_merge``) is compared with the reference
 model in every cycle of every bench run. The grant-trace regression repeats the random test over many
 seeds on both revisions, each against its own model, and compares the base trace with the
-snoop-priority revision's trace on the same stimulus. Run grant-trace-3 is the current one: the
-regression of release 1.0.1, on the final netlists that ``make signoff`` built from a clean checkout
-of the release commit. Every run passed, as in grant-trace-2, which first ran with the bench whose
-drain follows progress. Run grant-trace-1 is kept below with its 49 drain time-outs.
+snoop-priority revision's trace on the same stimulus. Run grant-trace-4 is the current one: the
+regression of release 1.1, on the final netlists that ``make signoff`` built from a clean checkout
+of the release commit. Every run passed, as in grant-trace-3 (release 1.0.1) and grant-trace-2,
+which first ran with the bench whose drain follows progress. Run grant-trace-1 is kept below with its 49 drain time-outs.
 
 Run grant-trace-1 ran on commit cba40b1, with the revision's bench patch as committed later in
 7d574f7 and the regression's own files in the working tree. The inputs were these (first 16 hex
@@ -84,6 +84,89 @@ The revision's bench patch only adds lines to ``tb/langur_d2h_tb.sv``: one more 
 message, the ``snoop_priority`` test and its case item. The random and workload tests draw the same
 stimulus as in the base bench, which the input hashes confirm: in all 113 pairs the inputs first
 differ in the same cycle as the outputs or later.
+
+Run grant-trace-4
+-----------------
+
+Grant-trace-4 is the regression of release 1.1. It ran at commit c85c3a3 in the clean checkout of
+run signoff-7, right after that run's ``make signoff``, on the final netlists that it built
+(``make regress REGRESS_JOBS=6``, 15 minutes with the bench builds, beside the release run of the
+base). Its summary names the inputs (first 16 hex digits of their SHA-256)::
+
+    commit c85c3a3c94d4
+    sha256 e6a71149924facc6  eco/snoop_priority.patch
+    sha256 bf6d7f0e9e324324  eco/snoop_priority_bench.patch
+    sha256 3630af20af965f43  build/pnr/final.v
+    sha256 9dc6a015a6544175  build/eco/pnr/final.v
+
+The RTL, the testbench and both patches are those of grant-trace-3 byte for byte, since release 1.1
+changes only the layout, so the RTL runs repeat grant-trace-3 and give its figures in every column.
+The netlists are new.
+
+.. list-table:: Bench against its own model (run grant-trace-4)
+   :header-rows: 1
+
+   * - Revision
+     - View
+     - Test
+     - Seeds
+     - Passed
+     - Failed
+     - Grants compared
+   * - base, snoop priority, snoop priority held off
+     - RTL
+     - random and workload
+     - 1-100 and 1-10
+     - 110 each
+     - 0
+     - as in grant-trace-3
+   * - base
+     - netlist
+     - random
+     - 1-10
+     - 10
+     - 0
+     - 111,273
+   * - base
+     - netlist
+     - workload
+     - 1
+     - 1
+     - 0
+     - 7,451
+   * - snoop priority
+     - netlist
+     - random
+     - 1-10
+     - 10
+     - 0
+     - 112,950
+   * - snoop priority
+     - netlist
+     - workload
+     - 1
+     - 1
+     - 0
+     - 7,451
+   * - all
+     -
+     -
+     -
+     - 352 of 352
+     - 0
+     - 4,132,573
+
+Every trace comparison passed. Each netlist's trace equals the RTL trace of the same seed in every
+cycle (118,724 grants compared on the base, 120,401 on the revision), and the 11 netlist pairs of
+base against revision first differ in the same cycle as the RTL pairs of the same seed (cycles 60
+to 2,944, cycle 377 for workload seed 1), with 2,486 priority grants of which 2,209 moved. The
+workload run on each netlist kept 900.09 million grants a second and drained in 1,097 cycles
+against a bound of 3,380 (base) and in 1,095 against 3,378 (revision), with at most 2 cycles
+without progress.
+
+Not run in grant-trace-4: ``make regress-cases drain-cases``, which judge the comparison and the
+drain on spoiled traces and hosts and do not read the netlists; they passed in grant-trace-3 on the
+same bench and scripts.
 
 Run grant-trace-3
 -----------------

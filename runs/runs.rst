@@ -558,3 +558,13 @@ named in the last column gives the cause and the fix.
      - 0
      - 24,497 die
      - ``hold_repair.rst``
+   * - grant-trace-4
+     - c85c3a3
+     - the regression on the netlists of signoff-7: RTL runs as in grant-trace-3, random seeds 1 to 10 and workload seed 1 on both final netlists, traces equal to the RTL's
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 352 of 352 runs passed
+     - ``grant_trace.rst``
