@@ -294,6 +294,59 @@ setup, whose worst port comes 7 ps closer in the revision.
      - 361.7
      - 416.4
 
+Release 1.1 (runs handoff-4 and handoff-5)
+------------------------------------------
+
+Release 1.1 must hand off with the pins and outline of release 1.0.1. Run handoff-4 built the views
+of release 1.0.1 (``make handoff handoff-eco`` in a clean checkout of 23b498d, on the layouts and
+sign-off reports of signoff-6), to compare with. Run handoff-5 built the views of release 1.1 in
+the clean checkout of signoff-7 at commit c85c3a3 (``make handoff handoff-eco handoff-check
+handoff-check-eco``, 34 minutes). Both source checks passed (base 8bfa9487a81e, revision
+b18cde2b1cf7), and the port check passed at SS, TT and FF on both revisions.
+
+``scripts/lef_pins_compare.py`` compares two abstracts: macro name, size, origin, and every pin's
+name, place in the order, direction and shapes. Each abstract of release 1.1 equals release
+1.0.1's::
+
+  lef compare: langur_d2h, size 184.41 x 132.84, 1545 pins equal in order, direction and shape
+
+It fails on a copy of release 1.0.1's abstract with one pin shape moved by 0.144 um
+(``FAIL pin axil_araddr[0] differs in direction or shape``, exit 1).
+
+.. list-table:: Worst port slack at SS, block and model (ps), release 1.1
+   :header-rows: 1
+
+   * - Ports
+     - Base, block
+     - Base, model
+     - Revision, block
+     - Revision, model
+   * - Cache port input, hold
+     - 27.2
+     - 87.1
+     - 27.3
+     - 86.3
+   * - Cache port output, setup
+     - 117.3
+     - 159.9
+     - 116.6
+     - 159.7
+   * - Engine output, setup
+     - 188.6
+     - 238.7
+     - 187.6
+     - 238.2
+   * - Grant trace output, setup
+     - 339.8
+     - 382.3
+     - 338.9
+     - 381.9
+
+The ports keep their budgets with less slack than in release 1.0.1 (cache port output setup 117.3
+against 188.8 ps on the base, cache port input hold 27.2 against 31.6 ps); we did not trace the
+paths that moved. Only the abstracts were compared with release 1.0.1's; the timing models differ,
+as the layouts do.
+
 From a clean checkout
 ---------------------
 

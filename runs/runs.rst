@@ -568,3 +568,33 @@ named in the last column gives the cause and the fix.
      - not routed
      - 352 of 352 runs passed
      - ``grant_trace.rst``
+   * - handoff-4
+     - 23b498d
+     - hand-off views of release 1.0.1 from the layouts of signoff-6, as the reference for the abstracts
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not checked
+     - 1,545 pins, 184.41 x 132.84 um
+     - ``handoff.rst``
+   * - handoff-5
+     - c85c3a3
+     - hand-off views of release 1.1 from signoff-7, port check at SS, TT and FF on both revisions, abstracts equal to handoff-4's in pins, order, shapes and outline
+     - +117.3 (cache port output, block, base)
+     - 0
+     - +27.2 (cache port input, block, base)
+     - none
+     - not checked
+     - 1,545 pins, 184.41 x 132.84 um
+     - ``handoff.rst``
+   * - release-7
+     - c85c3a3
+     - signoff run --release on the base (layout of signoff-7), SIGNOFF PASS, record 17 of 17
+     - +119.4 at SS
+     - 0
+     - +4.1 at FF
+     - none
+     - 0
+     - 24,497 die
+     - ``eco.rst``
