@@ -597,12 +597,13 @@ The estimate leaves out the following:
 Release 1.1 layouts
 -------------------
 
-We judged each change on the stage summaries after the clock tree and on global routes, where
-``report_corners`` now also counts the delay cells (HB masters) and their area, before any detailed
-routing. Every layout below ran from the released synthesized netlist, floorplan and placement, on 8
-threads, and each took 2 to 4 minutes to the routed database. Layouts 1 to 5 ran on changes that
-were committed together as 540f77b. The counts are the summaries' delay
-cells, which include the inserted and the resized ones.
+The model of hold-model-1 ran beside layout-1 to layout-4, not ahead of them, so the first layouts
+were judged against the targets alone. We judged each change on the stage summaries after the
+clock tree and on global routes, where ``report_corners`` now also counts the delay cells (HB
+masters) and their area, before any detailed routing. Every layout below ran from the released
+synthesized netlist, floorplan and placement, on 8 threads, and each took 2 to 4 minutes to the
+routed database. Layouts 1 to 5 ran on changes that were committed together as 540f77b. The counts
+are the summaries' delay cells, which include the inserted and the resized ones.
 
 .. list-table::
    :header-rows: 1

@@ -9,8 +9,9 @@ flat ASAP7 block at 900 MHz with 20 register-file macros and an AXI4-Lite regist
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design (run route-19): engine queues in two west columns and a south row,
-the merge window's tag macros near the cache port on the east edge, signals on M2 to M7.
+The picture is the routed base of release 1.1 (layout-7, commit 27f4f94): engine queues in two west
+columns and a south row, the merge window's tag macros near the cache port on the east edge, signals
+on M2 to M7.
 
 ## Revisions
 
@@ -21,54 +22,55 @@ Two revisions ship, alike at the ports, pins, outline and power grid (see
 - **Snoop priority**: after a host snoop blocks merging on a line, the lowest-numbered engine whose
   head reads that line wins the next grant, once, ahead of age order
   ([eco/snoop_priority.rst](eco/snoop_priority.rst)). It is made as an ECO on the base's routed
-  database by the scripted stages of `eco/layout.mk`, in `build/eco/pnr/`: 274 cells added, none
-  moved, the wires of 203 nets routed again, and 529 nets whose routes changed by sign-off's count
+  database by the scripted stages of `eco/layout.mk`, in `build/eco/pnr/`: 264 cells added, none
+  moved, the wires of 207 nets routed again, and 502 nets whose routes changed by sign-off's count
   ([runs/eco.rst](runs/eco.rst)).
 
 ## Targets and results
 
-Both revisions are signed off. A whole `make signoff` from a clean checkout of release 1.0.1
-(commit 23b498d, run signoff-6) rebuilt both revisions to GDS, ran the project's own checks on both
-final netlists and layouts, and gave SIGNOFF PASS on the base (29 checks passed) and on the revision
-(30). Its figures (slack, power, area, cells, bench rate) equal the recorded rows in
-`runs/signoff.csv`, and its final DEFs are byte for byte those of run signoff-5 and of the runs
-named in the table: signoff-3 (base, commit c447b92) and signoff-4 (revision, commit 623e387, after
-the name fix of 1de20f2 described in [runs/eco.rst](runs/eco.rst)).
+Both revisions of release 1.1 are signed off. A whole `make signoff` from a clean checkout of commit
+27f4f94 with an empty build folder (run signoff-7) rebuilt both revisions to GDS, ran the project's
+own checks on both final netlists and layouts, and gave SIGNOFF PASS on the base (28 checks passed)
+and on the revision (29). It ran with `--record`, so its record check wrote the figures to
+`runs/signoff.csv` (commit c85c3a3) instead of comparing them; the release runs below compared them.
 
 | Target | Limit | Base | Snoop priority |
 |---|---|---|---|
-| Core clock, setup | 900 MHz at SS with 5% OCV and 33 ps uncertainty | +150.5 ps (func), +1,058.8 ps (shift); signoff-3, c447b92 | +77.1 ps (func), +1,058.8 ps (shift); signoff-4, 623e387 |
-| Hold | no negative slack at SS and FF | +5.8 ps at FF; signoff-3 | +5.8 ps at FF; signoff-4 |
-| Override stage reserve | 110 ps at SS in the base; the revision must fit in it | 138.3 ps routed; route-19, 0a90011 | 65.7 ps routed, so the change used at most 80.4 ps of it (pools group); eco-8, cba40b1 |
-| Line request rate | 900 M/s | 900.09 M/s; signoff-3 | 900.09 M/s; signoff-4 |
-| Request latency | at most 8 cycles | 5 cycles; signoff-3 | 5 cycles; signoff-4 |
-| Port budgets, port register skew | locked limits | met, 11.2 ps; signoff-3 | met, 11.2 ps; signoff-4 |
-| Static IR drop | 2% per rail | 1.20% VDD, 1.09% VSS (estimate); signoff-3 | 1.20% VDD, 1.09% VSS (estimate); signoff-4 |
-| SLVT share | at most 25% of cells | 2.4%; route-19 | 2.6%; eco-8 |
-| Cells | about 48,000 | 48,770 logic cells; synth-19, 607faef | 274 added (limit 300), 0 moved (limit 1,300), 529 nets rerouted; signoff-4 |
-| Outline | 24,250 to 24,500 um2 die | 24,497 um2 (184.41 x 132.84 um), 56.6% utilization; signoff-3 | the same outline, 56.8%; signoff-4 |
-| DRC and LVS | no error beyond a stock block's | pass; signoff-3 | pass, 0 router violations; signoff-4 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.5%, 98.4%; 30 of 30, 20 of 20; bench-checks-1, 3a13216 | 99.5%, 99.2%; 30 of 30, 20 of 20; bench-checks-1 |
-| Grant trace against the model | every cycle of the sustained workload and of every random run | 110 of 110 RTL runs and 11 of 11 netlist runs pass, no mismatch in 1.42 M grants; grant-trace-3, 23b498d | 110 of 110 RTL runs and 11 of 11 netlist runs pass, no mismatch in 1.42 M grants; grant-trace-3 |
-| Power at TT on the workload (no limit) | | 46.33 mW, 36.07 mW of it the macros' specified figures; bench-checks-1 | 46.36 mW; bench-checks-1 |
+| Core clock, setup | 900 MHz at SS with 5% OCV and 33 ps uncertainty | +119.4 ps (func), +1,057.8 ps (shift); signoff-7, 27f4f94 | +87.5 ps (func), +1,057.8 ps (shift); signoff-7 |
+| Hold | no negative slack at SS and FF | +4.1 ps at FF, +21.8 ps at SS; signoff-7 | +4.1 ps at FF, +20.9 ps at SS; signoff-7 |
+| Override stage reserve | 110 ps at SS in the base; the revision must fit in it | 138.9 ps routed; layout-7, 27f4f94 | 68.3 ps routed, so the change used at most 70.6 ps of it (pools group); layout-7 |
+| Hold-repair cells (release 1.1) | at most 3,000 cells and 210 um2 at FF | 2,130 cells, 149.0 um2 (7,026 and 484.3 in release 1.0.1); hold-2, 27f4f94 | no hold cell added |
+| Line request rate | 900 M/s | 900.09 M/s; signoff-7 | 900.09 M/s; signoff-7 |
+| Request latency | at most 8 cycles | 5 cycles; signoff-7 | 5 cycles; signoff-7 |
+| Port budgets, port register skew | locked limits | met, 16.9 ps; signoff-7 | met, 16.8 ps; signoff-7 |
+| Static IR drop | 2% per rail | 1.15% (estimate); signoff-7 | 1.15% (estimate); signoff-7 |
+| SLVT share | at most 25% of cells | 12.3%; signoff-7 | 12.5%; signoff-7 |
+| Cells | about 48,000 | 48,770 logic cells, 61,123 placed; signoff-7 | 264 added (limit 300), 0 moved (limit 1,222, 2% of the new base), 502 nets rerouted; signoff-7 |
+| Outline | 24,250 to 24,500 um2 die | 24,497 um2 (184.41 x 132.84 um), 55.1% utilization; signoff-7 | the same outline, 55.2%; signoff-7 |
+| DRC and LVS | no error beyond a stock block's | pass, 0 router violations; signoff-7 | pass, 0 router violations; signoff-7 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.5%, 98.4%; 30 of 30, 20 of 20; signoff-7 | 99.5%, 99.2%; 30 of 30, 20 of 20; signoff-7 |
+| Grant trace against the model | every cycle of the sustained workload and of every random run | 110 of 110 RTL runs and 11 of 11 netlist runs pass, no mismatch in 1.42 M grants; grant-trace-4, c85c3a3 | 110 of 110 RTL runs and 11 of 11 netlist runs pass, no mismatch in 1.42 M grants; grant-trace-4 |
+| Power at TT on the workload | no higher than release 1.0.1's 46.33 mW | 46.14 mW, 36.07 mW of it the macros' specified figures; signoff-7, by group in power-after-1 | 46.17 mW; signoff-7 |
 
-The equivalence of the revision's final netlist with its resynthesized RTL, and with the RTL, is
-proved by the sign-off command's equiv and rtl checks.
+The equivalence of each final netlist with its synthesized netlist and with the RTL is proved by the
+sign-off command's equiv and rtl checks. The hold-repair record, with its before-and-after table
+and every layout that decided something, is [runs/hold_repair.rst](runs/hold_repair.rst).
 
-Open items: none, and `signoff/pending` is empty. In run grant-trace-3 every run of the grant-trace
-regression passed: 100 random and 10 workload seeds on the RTL of the base, of the revision and of
-the revision with its rule held off, and random seeds 1 to 10 and workload seed 1 on both final
-netlists of signoff-6, whose traces equal the RTL's in every cycle
-([runs/grant_trace.rst](runs/grant_trace.rst)). The 49 drain time-outs of grant-trace-1 were a
-fault of the testbench, whose drain now ends on progress (first run clean in grant-trace-2).
+Open items: none, and `signoff/pending` is empty.
 
 Known weaknesses and later work:
 
-- Hold repair area (finding F-2, run hold-1, [runs/hold_repair.rst](runs/hold_repair.rst)): 7,026 of
-  the base's 65,038 cells (484 um2, about 3% of the logic's power, estimate) come from hold repair
-  with a 10 ps margin; 2,530 sit on shift links between chain neighbours under different clock gates.
-  A 5 ps margin with chains ordered by clock gate and leaf would need about 3,700 (estimate). This is
-  area and power to recover after release; the base is not reworked, since the ECO starts from it.
+- The macro clock schedule takes the arrival of a tree net within 40 um of each macro, so 10 of the
+  16 queue macros ended less than 7 ps ahead of the mean register arrival, and the macro inputs
+  still take 478 hold cells (hold-2). The inputs took 1,537 cells, more than the one delay cell a
+  port that the model assumed.
+- The SLVT share rose from 2.4% to 12.3% with the extra setup margin of the tree's repair; leakage
+  is 0.13 mW of the workload's power.
+- The post-route margin of 6 ps rests on the flow's own extraction, which reads up to 3.7 ps more
+  hold near the margin than sign-off's minimum-RC extraction (extraction-1).
+- The project's duplicate finder still lists the detailed-route block and the chain-file writer of
+  `eco/route.tcl` and `eco/insert.tcl` as near copies of the procedures that release 1.1 added to
+  `flow/common.tcl`; the ECO scripts were left as signed off.
 - A hand mutant that drops the core reset of `snoop_armed` survives every run of the block's bench:
   after a reset no head can read an entry before an allocating grant, which disarms the priority, so
   the reset is not visible at the block's ports. The level's unit bench (`make eco-unit`) drives its
@@ -80,14 +82,52 @@ Known weaknesses and later work:
   those figures are estimates.
 - The testbench's drain fails after 269 cycles without progress, a limit taken from its own longest
   response latency, credit delay and issue latency. A design stall shorter than that, repeated, is
-  caught only by the drain's bound from its backlog, which was at least 2.5 times the longest drain
-  in grant-trace-2 and grant-trace-3.
+  caught only by the drain's bound from its backlog.
 
 Records of each run are in [runs/](runs/runs.rst).
 
-## Release 1.0.1
+## Release 1.1
 
-Release 1.0.1 is commit 23b498d; later commits change only documents and run records. It carries
+Release 1.1 is commit c85c3a3, the code of 27f4f94 with the figures of signoff-7 recorded in
+`runs/signoff.csv`; later commits add only documents, run records and the abstract comparison
+of the hand-off (`scripts/lef_pins_compare.py`). It keeps the RTL (51af1fd for the base, the `eco/` patch for the
+revision), the testbench, the outline, the pins and their order, the macro placement and
+orientation, the power grid and the 8 scan ports of release 1.0.1, and recovers the base's
+hold-repair area:
+
+- The chains are stitched again after the clock tree, gate by gate and leaf by leaf, with the
+  arbiter's ungated leaves shared out over the core chains, and each stitch keeps its own chain
+  file. The floorplan and scan check reads the final layout with the final chain file.
+- Each macro's clock is taken, by timing query, from the tree net that puts it ahead of the
+  registers that write it, as far as every path into it keeps 110 ps at SS.
+- Each input short of hold gets one delay cell of the size it needs.
+- Hold repair aims 6 ps above zero before routing and again on the extracted routed base, and pads
+  no endpoint that already meets the margin (a router option kept in [tools/](tools/README.rst)).
+- The revision is made again on the new routed base: each new flop on a shortest chain beside a flop
+  of its own leaf, its own hold pass with base cells locked, and a moved-cells limit of 2% of the
+  new base.
+- CI runs its parts side by side (ci-1, ci-2).
+
+| Revision | Final DEF, SHA-256 (layout-7 and signoff-7) |
+|---|---|
+| Base | 8bfa9487a81eb17f1b8469cfa33cba773e21cab301923f04e913c8f2a49e6764 |
+| Snoop priority | b18cde2b1cf7f6d555bb59c1c877fa075dbc8efea9d6b5966635446b96e66d63 |
+
+In the clean checkout of signoff-7 the grant-trace regression passed on both final netlists
+(grant-trace-4, 352 of 352 runs), the hand-off views of both revisions were built and checked
+(handoff-5), and `signoff run --release` then ran on both configurations at c85c3a3:
+
+| Revision | `make signoff` (27f4f94) | `signoff run --release` (c85c3a3) |
+|---|---|---|
+| Base | signoff-7: SIGNOFF PASS, 28 checks passed, record written | release-7: SIGNOFF PASS, 29 checks passed, record 17 of 17 |
+| Snoop priority | signoff-7: SIGNOFF PASS, 29 checks passed, record written | RELEASE_8 |
+
+CI (`.ci/run`, with an empty HOME and `CI_JOBS=6`) passed on a clean checkout of 27f4f94 in 6 minutes
+12 seconds, beside signoff-7 (run ci-2).
+
+## Release 1.0.1 (previous)
+
+Release 1.0.1 is commit 23b498d. It carries
 the layouts, constraints, RTL and ECO scripts of release 1.0 unchanged; since 52bfb69 only the
 testbench, the grant-trace regression, the run records and the recorded power of `runs/signoff.csv`
 (renewed in run record-1 after the workload's stimulus changed) have changed. The testbench's drain now ends on progress, each random value is
@@ -114,7 +154,11 @@ runs), and then `signoff run --release` passed on both configurations:
 
 CI (`.ci/run`, with an empty HOME) passed on a clean checkout of 23b498d in 26 minutes.
 
-## Release 1.0 (previous)
+Release 1.0.1 still builds from its own commit: a clean checkout of 23b498d with an empty build
+folder rebuilt both layouts (`make gds eco-gds`, run rebuild-2, 9 minutes), and both final DEFs
+equal those of signoff-6 by SHA-256.
+
+## Release 1.0
 
 Release 1.0 is commit 52bfb69. A clean checkout of 818690b gave SIGNOFF PASS on both revisions in
 one whole `make signoff` (signoff-5). The same checkout, advanced to 52bfb69 with a clean working
@@ -132,13 +176,17 @@ Besides documents, 52bfb69 adds only the revision level's unit bench and its mak
 sign-off does not read. The earlier release runs release-1 and release-2 (commit 08c5c7e) judged layouts with the same
 DEFs ([runs/eco.rst](runs/eco.rst)).
 
+## Hand-off
+
 Each revision hands off, from its signed-off layout (`make handoff`, `make handoff-eco`; see
 [doc/integration.rst](doc/integration.rst)): the GDS that sign-off judged, a LEF abstract with the
 M8 and M9 supply straps as pins (1,545 pins, 184.41 x 132.84 um, both revisions), Liberty models at
 SS, TT and FF, the netlist with and without physical cells, SPEF at maximum and minimum RC, and the
 SDC of the func and shift modes. None of these is committed; `make handoff-check` times the models
-against the block's port budgets (runs handoff-1 and handoff-2, repeated from the clean checkout as
-handoff-3 with identical views, [runs/handoff.rst](runs/handoff.rst)).
+against the block's port budgets. The views of release 1.1 were built from the layouts of
+signoff-7 (run handoff-5): both abstracts have the pins, pin order, pin shapes and outline of release
+1.0.1's (`scripts/lef_pins_compare.py` against the views of handoff-4), so integration is unchanged,
+and the port check passed on both ([runs/handoff.rst](runs/handoff.rst)).
 The grant-trace comparison of the two revisions is [runs/grant_trace.rst](runs/grant_trace.rst).
 
 ## Building and testing
@@ -160,8 +208,14 @@ run on the placed DEF. Other targets:
 |---|---|
 | `make synth` | synthesis at the slow corner into `build/synth/` |
 | `make detail-place`, `make gds` | the layout flow through detailed placement, or to the GDS, into `build/pnr/` |
+| `make post-route` | the routed base with its post-route hold repair on extracted parasitics |
 | `make loop-report`, `loop-report-routed` | setup slack through the grant loop's override stage by endpoint group |
 | `make check-scan`, `check-reset`, `check-slvt` | scan flush of every chain, four-state reset simulation, SLVT share |
+| `make check-floorplan-final` | the floorplan and scan check on the final layout with the final chain file, and on a spoiled chain file that it must reject |
+| `make check-clocks` | insertion delay, skew, port-register skew and clock pin slew of the final layout |
+| `make power-groups` | the last sign-off run's TT workload power by group (clock network, registers, logic, hold-repair cells, macros) |
+| `make hold-change` | the hold slack of every endpoint of base and revision, and the change between them, from the last sign-off runs' parasitics |
+| `sta -no_init -exit scripts/hold_repair_report.tcl` | the hold-repair report: cells and area by cause, chain links by clock, and the model of other margins and orders (`HOLD_CORNER`, `HOLD_REPORT`) |
 | `make model` | the two Murphi models (outside CI; needs the Debian package rumur) |
 | `make unit` | the unit benches |
 | `make eco-unit`, `eco-unit-mutants` | the snoop-priority level's unit bench at window depths 19 and 32, and five hand mutants of the level that must each fail it |
@@ -171,7 +225,7 @@ run on the placed DEF. Other targets:
 | `make regress`, `regress-ci` | the grant-trace regression over 100 random and 10 workload seeds on both revisions and 10 random and 1 workload seed on both final netlists, or 5 RTL runs each for CI |
 | `make regress-cases`, `drain-cases` | spoiled traces that the comparison must reject, and spoiled hosts that the testbench's drain must catch |
 | `make handoff`, `handoff-eco` | the hand-off views of either revision, once it is signed off; `handoff-check` times them |
-| `make signoff` | both revisions to GDS, the project's own checks on both and both sign-off configurations (100 minutes in run signoff-6, 26 of them beside a CI run) |
+| `make signoff` | both revisions to GDS, the project's own checks on both and both sign-off configurations (103 minutes in run signoff-7) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand (`ln -s /var/cache/langur/build build`).
 A stage is redone when the content of its inputs changes.
