@@ -390,6 +390,21 @@ The record check wrote the figures to ``runs/signoff.csv`` instead of comparing 
 ``--record`` does; the renewed file is commit c85c3a3. The revision's setup at SS is +87.5 ps, hold
 +4.1 ps at FF and +20.9 ps at SS, and its power 46.172 mW.
 
+In the same checkout, advanced to c85c3a3 with a clean working tree, the grant-trace regression
+passed on the final netlists (grant-trace-4), and ``signoff run --release`` then passed on both
+configurations, the base in 38 minutes (release-7, 29 checks passed) and the revision in 42
+(release-8, 30 checks passed), each with its record check passing 17 of 17 items against the
+renewed ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS langur_d2h: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS langur_d2h_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.0.1 still builds from its own commit: in run rebuild-2, ``make gds eco-gds`` in a clean
+checkout of 23b498d with an empty build folder rebuilt both layouts in 9 minutes, and both final
+DEFs equal those of signoff-6 by SHA-256.
+
 Unit bench of the level
 -----------------------
 

@@ -598,3 +598,13 @@ named in the last column gives the cause and the fix.
      - 0
      - 24,497 die
      - ``eco.rst``
+   * - release-8
+     - c85c3a3
+     - signoff run --release on the revision (layout of signoff-7), SIGNOFF PASS, record 17 of 17
+     - +87.5 at SS
+     - 0
+     - +4.1 at FF
+     - none
+     - 0
+     - 24,497 die; 264 cells added, 0 moved
+     - ``eco.rst``

@@ -120,7 +120,7 @@ In the clean checkout of signoff-7 the grant-trace regression passed on both fin
 | Revision | `make signoff` (27f4f94) | `signoff run --release` (c85c3a3) |
 |---|---|---|
 | Base | signoff-7: SIGNOFF PASS, 28 checks passed, record written | release-7: SIGNOFF PASS, 29 checks passed, record 17 of 17 |
-| Snoop priority | signoff-7: SIGNOFF PASS, 29 checks passed, record written | release-8: not finished when this was written |
+| Snoop priority | signoff-7: SIGNOFF PASS, 29 checks passed, record written | release-8: SIGNOFF PASS, 30 checks passed, record 17 of 17 |
 
 CI (`.ci/run`, with an empty HOME and `CI_JOBS=6`) passed on a clean checkout of 27f4f94 in 6 minutes
 12 seconds, beside signoff-7 (run ci-2).
