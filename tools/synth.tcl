@@ -65,7 +65,8 @@ if {[llength $gates] == 0} {
 }
 set_dont_touch $gates
 
-read_sdc -read_dir /opt/signoff $sdc
+# A grade's constraints source the shared ones in constraints/, so that folder may be read too
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $sdc
 
 # Port budgets count from the mean clock arrival at the registers, as the ideal clocks of the constraints
 # give them before the tree. A latency of 0 keeps synthesis from adding its own tree estimate at the ports.
