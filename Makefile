@@ -1,6 +1,24 @@
 TOP = langur_d2h
+
+# SPEED GRADES
+# The 900 MHz grade builds in build/ from the constraints in constraints/. Another grade, such as
+# GRADE=1ghz, builds in a folder of its own from its own constraints, flow settings, design files and
+# sign-off configurations, so that none of its changes reaches the 900 MHz layouts.
+GRADE ?=
+GRADES = 1ghz
+BUILD = build$(if $(GRADE),/$(GRADE))
+SDC_DIR = constraints$(if $(GRADE),/$(GRADE))
+SDC_FILES = $(sort $(wildcard constraints/*.sdc $(SDC_DIR)/*.sdc))
+GRADE_NAME = $(TOP)$(if $(GRADE),_$(GRADE))
+GRADE_SETTINGS = $(if $(GRADE),flow/settings_$(GRADE).tcl)
+BASE_SLVT_LIMIT = 25
+
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_CONFIG = signoff/$(GRADE_NAME).toml
+SIGNOFF_OUT = build/signoff/$(GRADE_NAME)
 SIGNOFF = signoff
 
 .PHONY: all synth synth-timing equiv kit model bench early ci signoff
@@ -31,11 +49,11 @@ equiv: $(EQUIV_DIR)/passed
 # The synthesized netlist at the slow corner with ideal clocks and no wires, in each mode
 TIMING_REPORTS = $(SYNTH_DIR)/timing_func.txt $(SYNTH_DIR)/timing_shift.txt
 
-build/stamps/synth-timing: $(SYNTH_NETLIST) scripts/netlist_timing.tcl $(wildcard constraints/*.sdc) FORCE
+$(BUILD)/stamps/synth-timing: $(SYNTH_NETLIST) scripts/netlist_timing.tcl $(SDC_FILES) FORCE
 	$(call stamp,timing)
 
-$(SYNTH_DIR)/timing_%.txt: build/stamps/synth-timing
-	NETLIST=$(SYNTH_NETLIST) SDC=constraints/$*.sdc REPORT=$@ sta -no_splash -exit scripts/netlist_timing.tcl > $(SYNTH_DIR)/timing_$*.log 2>&1
+$(SYNTH_DIR)/timing_%.txt: $(BUILD)/stamps/synth-timing
+	NETLIST=$(SYNTH_NETLIST) SDC=$(SDC_DIR)/$*.sdc REPORT=$@ sta -no_splash -exit scripts/netlist_timing.tcl > $(SYNTH_DIR)/timing_$*.log 2>&1
 
 synth-timing: $(TIMING_REPORTS)
 	@grep -H 'worst slack' $(TIMING_REPORTS)
@@ -108,7 +126,7 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/bench
 
 early: $(EARLY_INPUT) kit
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
@@ -122,7 +140,19 @@ CI_DEF ?= $(SYNTH_NETLIST)
 
 # The parts are independent, and .ci/run starts them side by side with make -j. The layout is
 # listed first because synthesis, layout and the early run make the longest chain.
-ci: $(CI_LAYOUT) ci-proof bench bench-eco regress-ci
+ci: $(CI_LAYOUT) ci-proof bench bench-eco regress-ci $(if $(GRADE),,ci-grades)
+
+# Every other grade's base: its lock, design and bench checks, its flow through placement with the
+# floorplan and scan check, and its equivalence proof and early run, in a make of its own. Those
+# grades copy their pins from this grade's floorplan, which is made here first.
+CI_GRADE_CHECKS ?= lock,design,bench
+
+.PHONY: ci-grades
+ci-grades: $(PNR_DIR)/floorplan.def
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade CI_CHECKS=$(CI_GRADE_CHECKS) SIGNOFF="$(SIGNOFF)" \
+	    layout-ci ci-proof bench || exit 1; \
+	done
 
 # The equivalence proof and the early run start once the netlist and DEF exist, beside the layout's
 # own checks. Both read their input from a variable, hence the make of their own.
@@ -150,13 +180,20 @@ SIGNOFF_CONFIGS += $(SIGNOFF_CONFIG)
 
 # The project's own checks on the final netlist: scan flush, four-state reset and SLVT share
 .PHONY: final-checks
-final-checks: build/pnr/final.v
-	$(MAKE) check-scan check-reset check-slvt CHECK_NETLIST=build/pnr/final.v
+final-checks: $(PNR_DIR)/final.v
+	$(MAKE) check-scan check-reset check-slvt CHECK_NETLIST=$(PNR_DIR)/final.v SLVT_LIMIT=$(BASE_SLVT_LIMIT)
 
 SIGNOFF_FLAGS ?= -j 8
 
-signoff: $(SIGNOFF_BUILD)
+# The 900 MHz grade goes first, and every other grade follows in a make of its own.
+.PHONY: signoff-grade $(GRADES:%=signoff-%)
+signoff: signoff-grade $(if $(GRADE),,$(GRADES:%=signoff-%))
+
+signoff-grade: $(SIGNOFF_BUILD)
 	status=0; for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run $$config $(SIGNOFF_FLAGS) || status=1; done; exit $$status
+
+$(GRADES:%=signoff-%): signoff-%: | signoff-grade
+	$(MAKE) --no-print-directory signoff GRADE=$*
 
 # GRANT-TRACE REGRESSION
 include tb/regress.mk

@@ -7,10 +7,10 @@ ECO_TB = $(ECO_DIR)/tb/langur_d2h_model.sv $(ECO_DIR)/tb/langur_d2h_tb.sv
 
 .PHONY: eco-tb
 
-build/stamps/eco-tb: $(ECO_TB_SOURCES) $(ECO_BENCH_PATCH) FORCE
+$(BUILD)/stamps/eco-tb: $(ECO_TB_SOURCES) $(ECO_BENCH_PATCH) FORCE
 	$(call stamp,patch $(ECO_BENCH_PATCH))
 
-$(ECO_TB) &: build/stamps/eco-tb
+$(ECO_TB) &: $(BUILD)/stamps/eco-tb
 	rm -rf $(ECO_DIR)/tb
 	mkdir -p $(ECO_DIR)
 	cp -r tb $(ECO_DIR)/tb

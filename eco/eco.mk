@@ -1,21 +1,21 @@
 # SNOOP-PRIORITY TRIAL
 # The base RTL and a patched copy of it are synthesized alike, one after the other, and the trial
 # fails when the patch adds more standard cells than the revision may.
-ECO_DIR = build/eco
+ECO_DIR = $(BUILD)/eco
 ECO_PATCH = eco/snoop_priority.patch
 ECO_RTL = $(patsubst $(ECO_DIR)/rtl/grant_arbiter.sv,$(ECO_DIR)/rtl/snoop_priority.sv $(ECO_DIR)/rtl/grant_arbiter.sv,$(RTL:rtl/%=$(ECO_DIR)/rtl/%))
 ECO_BASE = $(ECO_DIR)/synth_base
 ECO_PATCHED = $(ECO_DIR)/synth_patched
 ECO_CELL_LIMIT ?= 240
-ECO_SYNTH_INPUTS = tools/synth.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+ECO_SYNTH_INPUTS = tools/synth.tcl $(SDC_FILES) /opt/signoff/sdc.tcl
 
 .PHONY: eco-rtl eco-trial
 
 # PATCHED COPY
-build/stamps/eco-rtl: $(RTL) $(ECO_PATCH) FORCE
+$(BUILD)/stamps/eco-rtl: $(RTL) $(ECO_PATCH) FORCE
 	$(call stamp,patch $(ECO_PATCH))
 
-$(ECO_RTL) &: build/stamps/eco-rtl
+$(ECO_RTL) &: $(BUILD)/stamps/eco-rtl
 	rm -rf $(ECO_DIR)/rtl
 	mkdir -p $(ECO_DIR)
 	cp -r rtl $(ECO_DIR)/rtl
@@ -25,19 +25,19 @@ eco-rtl: $(ECO_RTL)
 
 # SYNTHESIS OF BOTH
 # The patched run waits for the base run, so that the two never share the machine.
-build/stamps/eco-synth-base: $(RTL) $(ECO_SYNTH_INPUTS) FORCE
+$(BUILD)/stamps/eco-synth-base: $(RTL) $(ECO_SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH) base)
 
-build/stamps/eco-synth-patched: $(ECO_RTL) $(ECO_SYNTH_INPUTS) FORCE
+$(BUILD)/stamps/eco-synth-patched: $(ECO_RTL) $(ECO_SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH) patched)
 
-$(ECO_BASE)/cell_counts.txt: build/stamps/eco-synth-base
+$(ECO_BASE)/cell_counts.txt: $(BUILD)/stamps/eco-synth-base
 	@mkdir -p $(@D)
-	$(SYNTH) tools/synth.tcl $(@D) constraints/func.sdc $(RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	$(SYNTH) tools/synth.tcl $(@D) $(SDC_DIR)/func.sdc $(RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 
-$(ECO_PATCHED)/cell_counts.txt: build/stamps/eco-synth-patched | $(ECO_BASE)/cell_counts.txt
+$(ECO_PATCHED)/cell_counts.txt: $(BUILD)/stamps/eco-synth-patched | $(ECO_BASE)/cell_counts.txt
 	@mkdir -p $(@D)
-	$(SYNTH) tools/synth.tcl $(@D) constraints/func.sdc $(ECO_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	$(SYNTH) tools/synth.tcl $(@D) $(SDC_DIR)/func.sdc $(ECO_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 
 # TRIAL COUNT
 # Rows are matched by their label, and a row missing from either report fails the trial.
@@ -68,4 +68,4 @@ ECO_CI_CHECKS ?= lock,design,bench
 
 .PHONY: bench-eco
 bench-eco: eco-rtl eco-tb
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only $(ECO_CI_CHECKS) --out build/signoff/eco_bench_ci
+	$(SIGNOFF) run signoff/$(GRADE_NAME)_eco.toml --only $(ECO_CI_CHECKS) --out $(BUILD)/signoff/eco_bench_ci

@@ -3,12 +3,12 @@
 # This netlist is the revision's reference for equivalence.
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_SYNTH_COMMAND = $(SYNTH) tools/eco_synth.tcl $(ECO_SYNTH_DIR) constraints/func.sdc $(ECO_RTL)
+ECO_SYNTH_COMMAND = $(SYNTH) tools/eco_synth.tcl $(ECO_SYNTH_DIR) $(SDC_DIR)/func.sdc $(ECO_RTL)
 
-build/stamps/eco-synth: $(ECO_RTL) tools/eco_synth.tcl tools/synth.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl FORCE
+$(BUILD)/stamps/eco-synth: $(ECO_RTL) tools/eco_synth.tcl tools/synth.tcl $(SDC_FILES) /opt/signoff/sdc.tcl FORCE
 	$(call stamp,$(ECO_SYNTH_COMMAND))
 
-$(ECO_NETLIST): build/stamps/eco-synth
+$(ECO_NETLIST): $(BUILD)/stamps/eco-synth
 	@mkdir -p $(ECO_SYNTH_DIR)
 	$(ECO_SYNTH_COMMAND) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(ECO_SYNTH_DIR)/cell_counts.txt
@@ -26,11 +26,11 @@ ECO_WRAPPER_COMMAND = $(SYNTH) tools/eco_carry_synth.tcl $(ECO_CARRY_DIR)/synth 
 ECO_EDITS_COMMAND = python3 eco/edits.py $(ECO_CARRY_DIR)/synth/snoop_priority_carry.v $(ECO_CARRY_DIR) \
   --revision $(ECO_NETLIST) --output $(ECO_CARRY_DIR)/edits.tcl
 
-build/stamps/eco-carry: eco/carry.py eco/netlists.py eco/edits.py tools/eco_carry_synth.tcl $(PNR_DIR)/final.v \
+$(BUILD)/stamps/eco-carry: eco/carry.py eco/netlists.py eco/edits.py tools/eco_carry_synth.tcl $(PNR_DIR)/final.v \
   $(ECO_NETLIST) $(ECO_DIR)/rtl/snoop_priority.sv FORCE
 	$(call stamp,$(ECO_CARRY_COMMAND) $(ECO_WRAPPER_COMMAND) $(ECO_EDITS_COMMAND))
 
-$(ECO_CARRY_DIR)/edits.tcl: build/stamps/eco-carry
+$(ECO_CARRY_DIR)/edits.tcl: $(BUILD)/stamps/eco-carry
 	@mkdir -p $(ECO_CARRY_DIR)
 	$(ECO_CARRY_COMMAND)
 	$(ECO_WRAPPER_COMMAND) > $(ECO_CARRY_DIR)/synth.log 2>&1 || { tail -30 $(ECO_CARRY_DIR)/synth.log; exit 1; }
@@ -51,24 +51,24 @@ define eco_stage
 	  { tail -n 30 $(ECO_PNR_DIR)/logs/$(2).log; echo "eco layout: $(2) failed, see $(ECO_PNR_DIR)/logs/$(2).log"; exit 1; }
 endef
 
-build/stamps/eco_insert: eco/insert.tcl $(ECO_PNR_COMMON) $(PNR_DIR)/final.odb $(PNR_DIR)/scan_chains.txt \
+$(BUILD)/stamps/eco_insert: eco/insert.tcl $(ECO_PNR_COMMON) $(PNR_DIR)/final.odb $(PNR_DIR)/scan_chains.txt \
   $(ECO_CARRY_DIR)/edits.tcl FORCE
 	$(call stamp,$(ECO_PNR_ENV) $(PNR) -exit eco/insert.tcl)
 
-$(ECO_PNR_DIR)/global_route.odb $(ECO_PNR_DIR)/scan_chains.txt &: build/stamps/eco_insert
+$(ECO_PNR_DIR)/global_route.odb $(ECO_PNR_DIR)/scan_chains.txt &: $(BUILD)/stamps/eco_insert
 	$(call eco_stage,eco/insert.tcl,insert)
 	@grep -E '^eco:' $(ECO_PNR_DIR)/logs/insert.log
 
-build/stamps/eco_route: eco/route.tcl $(ECO_PNR_COMMON) $(ECO_PNR_DIR)/global_route.odb FORCE
+$(BUILD)/stamps/eco_route: eco/route.tcl $(ECO_PNR_COMMON) $(ECO_PNR_DIR)/global_route.odb FORCE
 	$(call stamp,$(ECO_PNR_ENV) $(PNR) -exit eco/route.tcl)
 
-$(ECO_PNR_DIR)/route.odb: build/stamps/eco_route
+$(ECO_PNR_DIR)/route.odb: $(BUILD)/stamps/eco_route
 	$(call eco_stage,eco/route.tcl,route)
 
-build/stamps/eco_finish: flow/finish.tcl $(ECO_PNR_COMMON) $(ECO_PNR_DIR)/route.odb FORCE
+$(BUILD)/stamps/eco_finish: flow/finish.tcl $(ECO_PNR_COMMON) $(ECO_PNR_DIR)/route.odb FORCE
 	$(call stamp,$(ECO_PNR_ENV) $(PNR) -exit flow/finish.tcl)
 
-$(ECO_PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v $(ECO_PNR_DIR)/final_stream.txt &: build/stamps/eco_finish
+$(ECO_PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v $(ECO_PNR_DIR)/final_stream.txt &: $(BUILD)/stamps/eco_finish
 	$(call eco_stage,flow/finish.tcl,finish)
 
 $(ECO_PNR_DIR)/final.gds: flow/gds.py $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final_stream.txt
@@ -103,7 +103,7 @@ eco-checks: $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v $(ECO_PNR_DIR)/scan_
 	  $(CASES_DIR)/eco_macro_moved/final.def,^FAIL macros)
 
 SIGNOFF_BUILD += $(ECO_PNR_DIR)/final.gds eco-checks
-SIGNOFF_CONFIGS += signoff/$(TOP)_eco.toml
+SIGNOFF_CONFIGS += signoff/$(GRADE_NAME)_eco.toml
 
 # OVERRIDE STAGE ON THE REVISION
 # The base's report on the revision's routed layout. Groups below the 110 ps reserve show what

@@ -2,19 +2,19 @@
 # Each view is made from the source folder's final layout as it stands, and only once the sign-off
 # report has passed that layout's DEF. The source files are hashed into the stamp and are no
 # prerequisites, so that the hand-off never runs a layout stage again.
-HANDOFF_SOURCE ?= build/pnr
-HANDOFF_DIR ?= build/handoff/base
-HANDOFF_SIGNOFF ?= build/signoff/$(TOP)/report.json
+HANDOFF_SOURCE ?= $(PNR_DIR)
+HANDOFF_DIR ?= $(BUILD)/handoff/base
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/report.json
 HANDOFF_THREADS ?= 4
 
-HANDOFF_ECO_SOURCE ?= build/eco/pnr
-HANDOFF_ECO_DIR ?= build/handoff/eco
-HANDOFF_ECO_SIGNOFF ?= build/signoff/$(TOP)_eco/report.json
+HANDOFF_ECO_SOURCE ?= $(ECO_PNR_DIR)
+HANDOFF_ECO_DIR ?= $(BUILD)/handoff/eco
+HANDOFF_ECO_SIGNOFF ?= $(SIGNOFF_OUT)_eco/report.json
 
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 HANDOFF_RUN = $(HANDOFF_DIR)/run
-HANDOFF_STAMP = build/stamps/handoff_$(notdir $(HANDOFF_DIR))
+HANDOFF_STAMP = $(BUILD)/stamps/handoff_$(notdir $(HANDOFF_DIR))
 HANDOFF_INPUTS = $(addprefix $(HANDOFF_SOURCE)/,final.odb final.def final.gds)
 HANDOFF_SCRIPTS = flow/handoff_layout.tcl flow/handoff_model.tcl flow/handoff_sdc.tcl
 HANDOFF_ENV = PNR_DIR=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF_DIR) PNR_THREADS=$(HANDOFF_THREADS)
@@ -60,18 +60,21 @@ $(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_STAMP)
 
 # TIMING MODELS
 # One session a corner, on a copy of the constraints without set_driving_cell
-$(HANDOFF_RUN)/constraints/func.sdc: $(wildcard constraints/*.sdc)
-	@mkdir -p $(@D)
-	@for file in $^; do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
-	@grep -q '^[[:space:]]*set_driving_cell' $^ || { echo "handoff: no set_driving_cell found in constraints/"; exit 1; }
-	@! grep -q 'set_driving_cell' $(@D)/*.sdc || { echo "handoff: a set_driving_cell is left in $(@D)"; exit 1; }
+# The copies keep the folders of the originals, so that a grade's constraints still find the shared ones.
+HANDOFF_MODEL_SDC = $(HANDOFF_RUN)/$(SDC_DIR)/func.sdc
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_STAMP) $(HANDOFF_RUN)/constraints/func.sdc $(HANDOFF_DIR)/$(TOP)_max.spef
-	$(call handoff_session,model_$*,flow/handoff_model.tcl,HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(HANDOFF_RC_$*).spef SDC=$(HANDOFF_RUN)/constraints/func.sdc)
+$(HANDOFF_MODEL_SDC): $(SDC_FILES)
+	@for file in $^; do mkdir -p $(HANDOFF_RUN)/$$(dirname $$file); \
+	  sed '/^[[:space:]]*set_driving_cell/d' $$file > $(HANDOFF_RUN)/$$file; done
+	@grep -q '^[[:space:]]*set_driving_cell' $^ || { echo "handoff: no set_driving_cell found in constraints/"; exit 1; }
+	@! grep -rq 'set_driving_cell' $(HANDOFF_RUN)/constraints || { echo "handoff: a set_driving_cell is left in $(HANDOFF_RUN)"; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_STAMP) $(HANDOFF_MODEL_SDC) $(HANDOFF_DIR)/$(TOP)_max.spef
+	$(call handoff_session,model_$*,flow/handoff_model.tcl,HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(HANDOFF_RC_$*).spef SDC=$(HANDOFF_MODEL_SDC))
 
 # CONSTRAINTS BY MODE
 $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_STAMP) $(HANDOFF_DIR)/$(TOP)_max.spef
-	$(call handoff_session,sdc_$*,flow/handoff_sdc.tcl,HANDOFF_MODE=$* SDC=constraints/$*.sdc)
+	$(call handoff_session,sdc_$*,flow/handoff_sdc.tcl,HANDOFF_MODE=$* SDC=$(SDC_DIR)/$*.sdc)
 
 # MANIFEST
 # The hash of every view and of the layout it came from
@@ -92,15 +95,15 @@ handoff-eco:
 HANDOFF_CHECK = $(HANDOFF_DIR)/check
 HANDOFF_PORT_TABLES = $(foreach view,block model,$(HANDOFF_CORNERS:%=$(HANDOFF_CHECK)/ports_$(view)_%.tsv))
 
-$(HANDOFF_CHECK)/ports_block_%.tsv: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_max.spef scripts/handoff_ports.tcl constraints/func.sdc
+$(HANDOFF_CHECK)/ports_block_%.tsv: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_max.spef scripts/handoff_ports.tcl $(SDC_DIR)/func.sdc
 	@mkdir -p $(@D)
-	@PORTS_VIEW=block PORTS_CORNER=$* PORTS_NETLIST=$(HANDOFF_DIR)/$(TOP).v PORTS_SDC=constraints/func.sdc \
+	@PORTS_VIEW=block PORTS_CORNER=$* PORTS_NETLIST=$(HANDOFF_DIR)/$(TOP).v PORTS_SDC=$(SDC_DIR)/func.sdc \
 	  PORTS_SPEF=$(HANDOFF_DIR)/$(TOP)_$(HANDOFF_RC_$*).spef PORTS_REPORT=$@ \
 	  sta -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_ports.tcl > $(@:.tsv=.log) 2>&1 || \
 	  { tail -n 20 $(@:.tsv=.log); rm -f $@; exit 1; }
 
 $(HANDOFF_CHECK)/ports_model_%.tsv: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).v scripts/handoff_ports.tcl \
-  tests/cases/handoff_parent.sdc constraints/func.sdc
+  tests/cases/handoff_parent.sdc $(SDC_DIR)/func.sdc
 	@mkdir -p $(@D)
 	@PORTS_VIEW=model PORTS_CORNER=$* PORTS_NETLIST=$(HANDOFF_DIR)/$(TOP).v PORTS_SDC=tests/cases/handoff_parent.sdc \
 	  PORTS_MODEL=$(HANDOFF_DIR)/$(TOP)_$*.lib PORTS_REPORT=$@ \

@@ -1,9 +1,9 @@
 # FLOORPLAN TO DETAILED PLACEMENT
-PNR_DIR ?= build/pnr
-PNR_NETLIST ?= build/synth/langur_d2h.v
-PNR_SDC ?= constraints/func.sdc
-PNR_COMMON := flow/settings.tcl flow/common.tcl $(wildcard constraints/*.sdc) $(PNR_OPTIONS)
-PNR_ENV = NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) PNR_DIR=$(PNR_DIR) PNR_OPTIONS=$(PNR_OPTIONS)
+PNR_DIR ?= $(BUILD)/pnr
+PNR_NETLIST ?= $(SYNTH_NETLIST)
+PNR_SDC ?= $(SDC_DIR)/func.sdc
+PNR_COMMON := flow/settings.tcl flow/common.tcl $(SDC_FILES) $(PNR_OPTIONS) $(GRADE_SETTINGS)
+PNR_ENV = NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) PNR_DIR=$(PNR_DIR) PNR_OPTIONS=$(PNR_OPTIONS)$(if $(GRADE_SETTINGS), GRADE_SETTINGS=$(GRADE_SETTINGS))
 OPENROAD ?= openroad
 
 define pnr_stage
@@ -14,7 +14,7 @@ define pnr_stage
 endef
 
 # Each stage reads the database of the one before it; the first reads the synthesized netlist.
-PNR_INPUT_floorplan := $(PNR_NETLIST)
+PNR_INPUT_floorplan := $(PNR_NETLIST) $(PIN_SOURCE)
 PNR_INPUT_pdn := $(PNR_DIR)/floorplan.odb
 PNR_INPUT_scan_swap := $(PNR_DIR)/pdn.odb
 PNR_INPUT_place := $(PNR_DIR)/scan_swap.odb
@@ -23,10 +23,10 @@ PNR_INPUT_detail_place := $(PNR_DIR)/scan_stitch.odb
 PNR_STAGES := floorplan pdn scan_swap place scan_stitch detail_place
 
 define pnr_rules
-build/stamps/pnr_$(1): flow/$(1).tcl $(PNR_COMMON) $(PNR_INPUT_$(1)) FORCE
+$(BUILD)/stamps/pnr_$(1): flow/$(1).tcl $(PNR_COMMON) $(PNR_INPUT_$(1)) FORCE
 	$$(call stamp,$(PNR_ENV) $(PNR) -exit flow/$(1).tcl)
 
-$(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def $(PNR_DIR)/$(1).v &: build/stamps/pnr_$(1)
+$(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def $(PNR_DIR)/$(1).v &: $(BUILD)/stamps/pnr_$(1)
 	$$(call pnr_stage,$(1))
 endef
 $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_rules,$(stage))))
@@ -138,10 +138,10 @@ $(foreach stage,cts route post_route,$(eval $(call pnr_rules,$(stage))))
 $(PNR_DIR)/scan_chains_place.txt: $(PNR_DIR)/scan_stitch.odb ;
 $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/cts.odb ;
 
-build/stamps/pnr_finish: flow/finish.tcl $(PNR_COMMON) $(PNR_DIR)/post_route.odb FORCE
+$(BUILD)/stamps/pnr_finish: flow/finish.tcl $(PNR_COMMON) $(PNR_DIR)/post_route.odb FORCE
 	$(call stamp,$(PNR_ENV) FINISH_STAGE=post_route $(PNR) -exit flow/finish.tcl)
 
-$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_stream.txt &: build/stamps/pnr_finish
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v $(PNR_DIR)/final_stream.txt &: $(BUILD)/stamps/pnr_finish
 	$(call pnr_stage,finish,FINISH_STAGE=post_route)
 
 # GDS
@@ -198,3 +198,17 @@ final-picture: $(PNR_DIR)/final.png
 
 SIGNOFF_BUILD += $(PNR_DIR)/final.gds check-clocks check-floorplan-final
 include flow/handoff.mk
+
+# STARTING LIST
+# The 900 MHz grade's routed base timed with this grade's constraints and that layout's sign-off
+# parasitics, by endpoint class, and again with the loop's cells at SLVT. It reads the released
+# layout as it stands and never rebuilds it.
+STARTING_LIST_BASE ?= build/pnr
+STARTING_LIST_SPEF ?= build/signoff/$(TOP)/parasitics/SS.spef
+
+starting-list: flow/starting_list.tcl
+	@mkdir -p $(PNR_DIR)/logs
+	@$(PNR_ENV) STARTING_LIST_BASE=$(STARTING_LIST_BASE) STARTING_LIST_SPEF=$(STARTING_LIST_SPEF) \
+	  $(PNR) -exit flow/starting_list.tcl > $(PNR_DIR)/logs/starting_list.log 2>&1 || \
+	  { tail -n 30 $(PNR_DIR)/logs/starting_list.log; exit 1; }
+	@sed -n '1,/^Endpoints below/p' $(PNR_DIR)/reports/starting_list.rpt

@@ -1,7 +1,7 @@
 # NETLIST CHECKS
 # Each check reads the netlist as it stands and never rebuilds it, and a missing netlist fails
-CHECK_NETLIST ?= build/pnr/detail_place.v
-CHECK_CHAINS ?= build/pnr/scan_chains.txt
+CHECK_NETLIST ?= $(PNR_DIR)/detail_place.v
+CHECK_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 SLVT_LIMIT ?= 25
 CHECK_ENV = SIM=$(SIM)
 
@@ -24,9 +24,9 @@ check-slvt:
 # POWER BY GROUP
 # Sign-off's TT workload power of the final layout, split by group from the files of the last
 # sign-off run. It reads them as they stand and never rebuilds the layout.
-POWER_NETLIST ?= build/pnr/final.v
-POWER_SPEF ?= build/signoff/$(TOP)/parasitics/TT.spef
-POWER_ACTIVITY ?= build/signoff/$(TOP)/activity/activity.tcl
+POWER_NETLIST ?= $(PNR_DIR)/final.v
+POWER_SPEF ?= $(SIGNOFF_OUT)/parasitics/TT.spef
+POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
 
 .PHONY: power-groups
 
@@ -37,7 +37,7 @@ power-groups:
 # BAD INPUTS
 # Every case in tests/cases/ spoils a copy of the netlist, the chain file or the RTL under CASES_DIR.
 # The check must then fail, and with the message given.
-CASES_DIR = build/checks/cases
+CASES_DIR = $(BUILD)/checks/cases
 
 define expect_failure
 	@mkdir -p $(CASES_DIR)
@@ -74,11 +74,11 @@ check-cases:
 # missing one fails, and make -j 4 runs the four timing sessions side by side.
 HOLD_CHANGE_CORNER ?= FF
 HOLD_CHANGE_MODES ?= func shift
-HOLD_BASE_NETLIST ?= build/pnr/final.v
-HOLD_BASE_SPEF ?= build/signoff/$(TOP)/parasitics/$(HOLD_CHANGE_CORNER).spef
-HOLD_REVISION_NETLIST ?= build/eco/pnr/final.v
-HOLD_REVISION_SPEF ?= build/signoff/$(TOP)_eco/parasitics/$(HOLD_CHANGE_CORNER).spef
-HOLD_CHANGE_DIR ?= build/checks/hold_change
+HOLD_BASE_NETLIST ?= $(PNR_DIR)/final.v
+HOLD_BASE_SPEF ?= $(SIGNOFF_OUT)/parasitics/$(HOLD_CHANGE_CORNER).spef
+HOLD_REVISION_NETLIST ?= $(ECO_PNR_DIR)/final.v
+HOLD_REVISION_SPEF ?= $(SIGNOFF_OUT)_eco/parasitics/$(HOLD_CHANGE_CORNER).spef
+HOLD_CHANGE_DIR ?= $(BUILD)/checks/hold_change
 HOLD_BASE_RUNS = $(HOLD_CHANGE_MODES:%=hold-slacks-base-%)
 HOLD_REVISION_RUNS = $(HOLD_CHANGE_MODES:%=hold-slacks-revision-%)
 
@@ -87,7 +87,7 @@ HOLD_REVISION_RUNS = $(HOLD_CHANGE_MODES:%=hold-slacks-revision-%)
 define hold_slacks
 	@mkdir -p $(HOLD_CHANGE_DIR)
 	@rm -f $(HOLD_CHANGE_DIR)/$(1)_$(2)_$(HOLD_CHANGE_CORNER).txt
-	PNR_THREADS=1 HOLD_CORNER=$(HOLD_CHANGE_CORNER) HOLD_NETLIST=$(3) HOLD_SPEF=$(4) SDC=constraints/$(2).sdc \
+	PNR_THREADS=1 HOLD_CORNER=$(HOLD_CHANGE_CORNER) HOLD_NETLIST=$(3) HOLD_SPEF=$(4) SDC=$(SDC_DIR)/$(2).sdc \
 	  HOLD_SLACKS=$(HOLD_CHANGE_DIR)/$(1)_$(2)_$(HOLD_CHANGE_CORNER).txt sta -no_init -exit scripts/hold_change.tcl \
 	  > $(HOLD_CHANGE_DIR)/$(1)_$(2)_$(HOLD_CHANGE_CORNER).log 2>&1 || \
 	  { tail -n 3 $(HOLD_CHANGE_DIR)/$(1)_$(2)_$(HOLD_CHANGE_CORNER).log; exit 1; }

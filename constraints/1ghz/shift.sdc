@@ -1,0 +1,6 @@
+# Shift runs at 100 MHz in both grades, so this grade takes the shared shift constraints and bounds
+# the raw reset wire to its own core period.
+source [file join [file dirname [info script]] .. shift.sdc]
+
+# RESETS
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_axil_n}]

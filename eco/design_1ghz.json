@@ -1,0 +1,88 @@
+{
+  "top": "langur_d2h",
+  "files": [
+    "build/1ghz/eco/rtl/reset_sync.sv",
+    "build/1ghz/eco/rtl/clock_gate.sv",
+    "build/1ghz/eco/rtl/sram_queue.sv",
+    "build/1ghz/eco/rtl/sram_tags.sv",
+    "build/1ghz/eco/rtl/engine_queue.sv",
+    "build/1ghz/eco/rtl/snoop_priority.sv",
+    "build/1ghz/eco/rtl/grant_arbiter.sv",
+    "build/1ghz/eco/rtl/merge_window.sv",
+    "build/1ghz/eco/rtl/cache_port.sv",
+    "build/1ghz/eco/rtl/axil_regs.sv",
+    "build/1ghz/eco/rtl/issue_stage.sv",
+    "build/1ghz/eco/rtl/langur_d2h.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_axil",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_axil_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "langur_d2h_tb",
+    "files": [
+      "build/1ghz/eco/tb/langur_d2h_model.sv",
+      "build/1ghz/eco/tb/langur_d2h_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +period_ns=1.0",
+      "+test=latency +period_ns=1.0",
+      "+test=random +seed=1 +period_ns=1.0",
+      "+test=random +seed=2 +period_ns=1.0",
+      "+test=core_reset +period_ns=1.0",
+      "+test=axil_reset +period_ns=1.0",
+      "+test=credits +period_ns=1.0",
+      "+test=merge +period_ns=1.0",
+      "+test=snoop +period_ns=1.0",
+      "+test=registers +period_ns=1.0",
+      "+test=counterexamples +period_ns=1.0",
+      "+test=snoop_priority +period_ns=1.0"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/1ghz/eco/tb/langur_d2h_model.sv",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/stages.mk",
+    "sdc": [
+      "constraints/1ghz/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_requests_mps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

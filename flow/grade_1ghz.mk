@@ -1,0 +1,8 @@
+# The base leaves 300 cells of SLVT to the revision, 25% less 300 of about 61,000 cells
+BASE_SLVT_LIMIT = 24.5
+
+# The 900 MHz grade's floorplan gives this grade its pins, so that both keep one abstract
+PIN_SOURCE = build/pnr/floorplan.def
+
+$(PIN_SOURCE): FORCE
+	$(MAKE) --no-print-directory GRADE= $@
