@@ -597,3 +597,65 @@ proc report_macro_paths {report} {
   close $channel
   puts "report: $report"
 }
+
+# The cells on paths into the override stage's registers with less than the given slack go to
+# their SLVT twins, worst paths first, while the SLVT share stays within the limit in percent.
+proc loop_cells_to_slvt {slack limit} {
+  global loop_endpoints dont_use
+  set ends {}
+  foreach pattern $loop_endpoints {
+    lappend ends {*}[get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "lib_pin_name == D"]
+  }
+  if {[llength $ends] == 0} {
+    error "no register of the override stage found"
+  }
+  set paths [find_timing_paths -to $ends -path_delay max -group_path_count 100000 -endpoint_path_count 50 \
+    -slack_max $slack -sort_by_slack]
+
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+
+  set swapped 0
+  set seen {}
+  foreach path $paths {
+    foreach point [lrange [get_property $path points] 1 end-1] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {[llength $cell] == 0 || [dict exists $seen [get_full_name $cell]]} {
+        continue
+      }
+      dict set seen [get_full_name $cell] 1
+      set master [get_property $cell ref_name]
+      set twin [regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL]
+      if {$twin eq $master || [get_property $cell is_sequential] || [llength [get_lib_cells -quiet */$twin]] == 0} {
+        continue
+      }
+      set barred 0
+      foreach pattern $dont_use {
+        if {[string match $pattern $twin]} {
+          set barred 1
+        }
+      }
+      if {$barred} {
+        continue
+      }
+      if {100.0 * ($slvt + 1) / $cells > $limit} {
+        puts "loop cells: the SLVT share reached $limit%"
+        return $swapped
+      }
+      replace_cell $cell $twin
+      incr slvt
+      incr swapped
+    }
+  }
+  return $swapped
+}

@@ -17,7 +17,14 @@ repair_tie_fanout [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
 # TIMING REPAIR
 # Clocks are still ideal, so only setup is repaired; hold waits for the clock tree.
 estimate_parasitics -placement
+if {$place_loop_uncertainty ne ""} {
+  set loop_pins [loop_clock_pins]
+  set_clock_uncertainty -setup $place_loop_uncertainty $loop_pins
+}
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+if {$place_loop_uncertainty ne ""} {
+  unset_clock_uncertainty -setup $loop_pins
+}
 
 # LEGALIZATION
 detailed_placement

@@ -175,6 +175,42 @@ for {set index 0} {$index < 3} {incr index} {
 }
 
 # PINS
+proc copy_pins {def} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set text [read_file $def]
+  set first [string first "\nPINS " $text]
+  set last [string first "\nEND PINS" $text]
+  if {$first < 0 || $last < 0} {
+    error "no PINS section in $def"
+  }
+  set copied 0
+  set name ""
+  foreach line [split [string range $text $first $last] "\n"] {
+    if {[regexp {^\s*- (\S+) } $line -> found]} {
+      set name [string map {\\ ""} $found]
+      set layer ""
+    } elseif {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+      continue
+    } elseif {[regexp {\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $line -> x y]} {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL" || $layer eq ""} {
+        error "pin $name of $def has no port or no shape here"
+      }
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+      $pin setPlacementStatus PLACED
+      incr copied
+    } elseif {[regexp {PLACED|FIXED} $line]} {
+      error "pin $name of $def: $line"
+    }
+  }
+  if {$copied != [llength [$block getBTerms]]} {
+    error "$def places $copied pins of [llength [$block getBTerms]]"
+  }
+  puts "pins: $copied copied from $def"
+}
+
 proc bus_bits {name first last} {
   set bits {}
   for {set bit $first} {$bit <= $last} {incr bit} {
@@ -229,7 +265,13 @@ foreach chain [dict get $scan_chains clk_axil] {
 }
 set_io_pin_constraint -pin_names $north_pins -region top:*
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -corner_avoidance $pin_corner_keepout
+# A grade other than 900 MHz takes every pin as the 900 MHz floorplan placed it, because pin
+# placement follows the netlist and both grades must keep one abstract.
+if {$pin_source eq ""} {
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+    -corner_avoidance $pin_corner_keepout
+} else {
+  copy_pins $pin_source
+}
 
 save_stage floorplan

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set stage [setting_from_env LOOP_STAGE detail_place]
 set parasitics [setting_from_env LOOP_PARASITICS global_route]
-set reserve 110
+set reserve $loop_reserve
 
 # From the clock tree on, the constraints propagate the built clocks
 set ::clock_tree_built [expr {$stage in {cts global_route route post_route final}}]

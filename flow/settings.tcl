@@ -43,6 +43,7 @@ set tap_distance 25
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set pin_corner_keepout 3.0
+set pin_source ""                       ;# a floorplan DEF to copy the pins from, none here
 
 # ROUTING LAYERS
 set signal_layers M2-M7
@@ -67,6 +68,8 @@ set m8_m9_rc {M8 8.4e-3 M9 8.9e-3}     ;# kohm per um as in setRC.tcl, which lea
 set place_density 0.60
 set arbiter_cells {u_arbiter*}         ;# grant arbiter, held below the average density for the late change
 set arbiter_padding 3                  ;# sites on each side of every arbiter cell
+set loop_group_registers {}            ;# registers placed with the arbiter as one group, none here
+set loop_slvt_slack {}                 ;# ps below which the loop's cells go to SLVT, none here
 
 # SCAN
 set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
@@ -107,7 +110,9 @@ set macro_clock_reach 40               ;# um from a macro's clock pin to the tre
 # OVERRIDE STAGE RESERVE
 # Repair after the tree times the override stage's paths with the reserve for the late change
 # added to the SDC's 33 ps of setup uncertainty.
+set loop_reserve 110                   ;# ps at SS that the late change may take
 set loop_uncertainty 143               ;# ps, with the 110 ps reserve
+set place_loop_uncertainty {}          ;# the same before the tree, not needed here
 set loop_endpoints {
   u_arbiter.req_pool* u_arbiter.data_pool* u_arbiter.g_row* u_arbiter.weight_count* u_arbiter.wait_count*
   u_arbiter.grant_q* u_arbiter.grant_merge_q* u_arbiter.grant_class_q*
@@ -139,6 +144,13 @@ set stream_libraries [lmap flavour $flavours {
   format %s/gds/asap7sc7p5t_28_%s_220121a.gds $platform_dir [string map {VT ""} $flavour]
 }]
 set stream_empty {fake.*}              ;# the register-file macros have no layout and stay black boxes
+
+# SPEED GRADE
+# A grade other than 900 MHz sets its own values over the ones above
+set grade_settings [setting_from_env GRADE_SETTINGS ""]
+if {$grade_settings ne ""} {
+  source $grade_settings
+}
 
 # TOOL OPTIONS
 set tool_options [setting_from_env PNR_OPTIONS ""]
