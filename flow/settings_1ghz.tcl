@@ -9,13 +9,6 @@ set scan_chain_file $pnr_dir/scan_chains.txt
 set pin_source [setting_from_env PIN_SOURCE build/pnr/floorplan.def]
 
 # PLACEMENT
-# The arbiter, the head stages' output registers and the grant register form one group, in a
-# region around the head stages that keeps the group below the average density.
-set loop_group_registers {
-  g_engine*.u_queue.slot_valid* g_engine*.u_queue.slot_hit* g_engine*.u_queue.slot_idx*
-  g_engine*.u_queue.slot_rec_hit*
-}
-set loop_group_fill 0.9                ;# share of the core's average density in the group's region
 # After placement every cell on a path into the override stage with less than this slack at SS
 # becomes SLVT, within the base's share.
 set loop_slvt_slack 100
