@@ -715,6 +715,138 @@ Other limits
 * With an empty queue and no contention the latency is 5 cycles of the allowed 8.
 
 
+1.0 GHz speed grade
+===================
+
+The chip's faster part runs this block with ``clk_core`` at 1.0 GHz.
+We build that grade, ``1ghz``, from the same frozen RTL and snoop-priority patch, on the outline, pins, macro placement, power grid and scan ports of the 900 MHz grade, which stays as released.
+Both revisions are made and signed off in the new grade under its own locked limits.
+
+Clocks at 1.0 GHz
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Mode
+     - ``clk_core``
+     - ``clk_axil``
+   * - func
+     - 1.000 ns
+     - 2.000 ns, divided by two outside the block and edge-aligned
+   * - shift
+     - 10 ns
+     - 10 ns
+
+Setup and hold uncertainty stay at 33 and 8 ps, kept in picoseconds and not scaled with the period, and OCV stays at 5%.
+The raw reset wires are bounded to one core period, 1,000 ps, in both modes.
+The constraints otherwise keep the structure and the exceptions of the 900 MHz grade.
+
+Cycle budget at 1.0 GHz
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Period
+     - 1,000
+   * - Setup uncertainty
+     - −33
+   * - SDFH clock to QN and setup at SS
+     - −120
+   * - Skew between gated branches
+     - −30
+   * - 5% OCV on the remaining 817 ps
+     - −41
+   * - Logic and wire
+     - about 776
+
+A register path has about 776 ps of logic and wire against about 880 ps at 900 MHz.
+
+Port budgets at 1.0 GHz
+-----------------------
+
+The ports keep their percentages, so each class loses a different part of its time inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 16 20
+
+   * - Interface
+     - Outside
+     - Inside
+     - Loss at 1.0 GHz
+   * - Cache port
+     - 650 ps (65%)
+     - 350 ps
+     - 39 ps
+   * - Engine ports, trace, ``scan_en`` and core scan ports in func
+     - 450 ps (45%)
+     - 550 ps
+     - 61 ps
+   * - AXI4-Lite
+     - 800 ps (40% of 2,000)
+     - 1,200 ps
+     - 133 ps
+   * - Scan chain 7 (``clk_axil``) in func
+     - 900 ps (45% of 2,000)
+     - 1,100 ps
+     - 122 ps
+
+Scan ports in shift keep 5 ns (50%).
+Register paths within ``clk_core`` and between the two clocks lose 111 ps, and paths within ``clk_axil`` lose 222 ps, twice what the core loses.
+A cache-port input has 292 ps of wire after uncertainty and setup, and an output has 222 ps less the clock insertion delay.
+
+Reserve for the snoop-priority revision
+---------------------------------------
+
+The revision is made on this grade's routed base, which must leave it this share:
+
+* At least 80 ps of setup slack at SS on every path that starts at or passes through the override stage, which is the revision's measured 70.6 ps in the 900 MHz grade plus the cells it moves.
+* At least 10 ps at SS on every other path, because the revision reroutes about 500 nets around its cells.
+* SLVT at most 24.5% of the base's cells, the 25% limit less 300 cells over about 61,000.
+* The arbiter's region below the average density, as it was when the 70.6 ps was measured.
+
+Hold uncertainty and the margins of Hold apply unchanged.
+
+Power and IR drop at 1.0 GHz
+----------------------------
+
+Each macro's full-load power scales with its access rate, by 1,000/900 rounded up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - mW
+   * - 16 ``fakeregfile_64x64`` at 2.223 mW (3.2 mA at 0.7 V)
+     - 35.568
+   * - 4 ``fakeregfile_32x46`` at 1.112 mW (1.6 mA at 0.7 V)
+     - 4.448
+   * - Rest at 11.83 pJ a request and 1,000 M requests/s
+     - 11.83
+   * - Locked bound on the TT workload power, rounded down from 51.846
+     - 51.8
+
+The unchanged grid must hold the static drop within 2% per rail with these currents.
+The rest (logic, registers, clock and hold cells) took 10.141 mW at 900.09 M requests/s in the 900 MHz grade, 11.27 pJ a request, and may take at most 5% more a request here.
+Because the bound is rounded down, the rest has 11.78 mW in practice, 4.6% more a request than at 900 MHz.
+The power is reported with its split by group.
+
+Throughput and latency
+----------------------
+
+The testbench takes its clock period as ``+period_ns``, and the grade's sign-off configuration passes 1.0.
+One grant in every cycle of the sustained workload then reads 1,000 M line requests/s, the locked minimum, and a single missed grant in 10,000 cycles reads 999.9 M/s and fails.
+The frequency itself is proved by timing, not by the testbench.
+Latency stays at 5 of the allowed 8 cycles.
+
+
 Snoop-priority revision
 =======================
 
