@@ -88,6 +88,15 @@ proc report_stage {stage} {
   report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $report
 
   # The specification allows at most a quarter of the cells in SLVT.
+  lassign [slvt_count] slvt cells
+  set channel [open $report a]
+  puts $channel [format "SLVT cells: %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]]
+  close $channel
+  puts "report: $report"
+}
+
+# SLVT cells and all standard cells, without macros, taps and fillers
+proc slvt_count {} {
   set cells 0
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -100,10 +109,7 @@ proc report_stage {stage} {
       incr slvt
     }
   }
-  set channel [open $report a]
-  puts $channel [format "SLVT cells: %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]]
-  close $channel
-  puts "report: $report"
+  return [list $slvt $cells]
 }
 
 proc read_file {path} {
@@ -611,19 +617,7 @@ proc loop_cells_to_slvt {slack limit} {
   }
   set paths [find_timing_paths -to $ends -path_delay max -group_path_count 100000 -endpoint_path_count 50 \
     -slack_max $slack -sort_by_slack]
-
-  set cells 0
-  set slvt 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
-      continue
-    }
-    incr cells
-    if {[string match *_ASAP7_75t_SL [$master getName]]} {
-      incr slvt
-    }
-  }
+  lassign [slvt_count] slvt cells
 
   set swapped 0
   set seen {}
