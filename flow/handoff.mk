@@ -102,10 +102,12 @@ $(HANDOFF_CHECK)/ports_block_%.tsv: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP
 	  sta -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_ports.tcl > $(@:.tsv=.log) 2>&1 || \
 	  { tail -n 20 $(@:.tsv=.log); rm -f $@; exit 1; }
 
+HANDOFF_PARENT_SDC = tests/cases/handoff_parent$(if $(GRADE),_$(GRADE)).sdc
+
 $(HANDOFF_CHECK)/ports_model_%.tsv: $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP).v scripts/handoff_ports.tcl \
-  tests/cases/handoff_parent.sdc $(SDC_DIR)/func.sdc
+  $(HANDOFF_PARENT_SDC) $(SDC_DIR)/func.sdc
 	@mkdir -p $(@D)
-	@PORTS_VIEW=model PORTS_CORNER=$* PORTS_NETLIST=$(HANDOFF_DIR)/$(TOP).v PORTS_SDC=tests/cases/handoff_parent.sdc \
+	@PORTS_VIEW=model PORTS_CORNER=$* PORTS_NETLIST=$(HANDOFF_DIR)/$(TOP).v PORTS_SDC=$(HANDOFF_PARENT_SDC) \
 	  PORTS_MODEL=$(HANDOFF_DIR)/$(TOP)_$*.lib PORTS_REPORT=$@ \
 	  sta -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_ports.tcl > $(@:.tsv=.log) 2>&1 || \
 	  { tail -n 20 $(@:.tsv=.log); rm -f $@; exit 1; }
@@ -117,3 +119,10 @@ handoff-check: $(HANDOFF_PORT_TABLES) scripts/handoff_ports.py
 
 handoff-check-eco:
 	$(MAKE) handoff-check HANDOFF_SOURCE=$(HANDOFF_ECO_SOURCE) HANDOFF_DIR=$(HANDOFF_ECO_DIR) HANDOFF_SIGNOFF=$(HANDOFF_ECO_SIGNOFF)
+
+# ABSTRACT AGAINST THE 900 MHZ GRADE
+# Another grade must keep the 900 MHz grade's pins, pin order, pin shapes and outline.
+HANDOFF_REFERENCE_LEF ?= build/handoff/base/$(TOP).lef
+
+handoff-compare: $(HANDOFF_DIR)/$(TOP).lef scripts/lef_pins_compare.py
+	python3 scripts/lef_pins_compare.py $(HANDOFF_REFERENCE_LEF) $(HANDOFF_DIR)/$(TOP).lef
