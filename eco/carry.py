@@ -42,6 +42,7 @@ def main():
     parser.add_argument("--rtl-ports", required=True, help="the module's RTL ports as NAME:WIDTH:DIRECTION,...")
     parser.add_argument("--out", required=True)
     parser.add_argument("--synthesize", help="command that synthesizes a trial wrapper, with {out}, {sdc} and {wrapper}")
+    parser.add_argument("--period", type=int, default=1111, help="core clock period in ps")
     arguments = parser.parse_args()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -304,15 +305,15 @@ def main():
         # Arrivals in the routed base at the slow corner, counted from the clock at the registers: the
         # base request and the starvation flag come about 520 ps into the cycle and leave about 150 ps
         # of slack, and every other input comes from a register. The output may take 60 ps after the
-        # late inputs, so that the override stage keeps most of its reserve.
+        # late inputs at any period, so that the override stage keeps most of its reserve.
         late = {cuts[net][0] for net in lower_nets if net in cuts}
         late |= {cuts[net][0] for net in instance.pins.get("starve_any", []) if net in cuts}
         with open(folder / "wrapper.sdc", "w") as stream:
-            stream.write("create_clock -name clk -period 1111 [get_ports clk]\n")
+            stream.write(f"create_clock -name clk -period {arguments.period} [get_ports clk]\n")
             stream.write("set_input_delay 120 -clock clk [delete_from_list [all_inputs] [get_ports clk]]\n")
             for base_net in sorted(late):
                 stream.write(f"set_input_delay 520 -clock clk [get_ports {port_of[base_net]}]\n")
-            stream.write("set_output_delay 531 -clock clk [all_outputs]\n")
+            stream.write(f"set_output_delay {arguments.period - 580} -clock clk [all_outputs]\n")
 
         with open(folder / "cuts.tsv", "w") as stream:
             for base_net, port in port_of.items():
@@ -332,7 +333,8 @@ def main():
     for pin, nets in module_inputs.items():
         for net in nets:
             group_of.setdefault(net, pin)
-    groups = sorted({group_of[net] for net in options if len(options[net]) == 2 and group_of.get(net) != arguments.lower})
+    groups = sorted({group_of[net] for net in options
+                     if len(options[net]) == 2 and net in group_of and group_of[net] != arguments.lower})
 
     def choose(inverted_groups):
         chosen = dict(cuts)

@@ -314,10 +314,12 @@ foreach inst $ordered {
   [$inst findITerm CLK] connect $clock_net
   [$inst findITerm SE] connect [[$anchor findITerm SE] getNet]
 
-  # Hold repair may have put delay cells on the link, so the new flop takes the net at the
-  # successor's SI, once that is traced back through buffers to the anchor's QN.
+  # Hold repair may have put delay cells on the link, and setup repair may have buffered the
+  # anchor's QN with inverter pairs, so the new flop takes the net at the successor's SI once that
+  # is traced back through buffers and an even number of inverters to the anchor's QN.
   set shift_net [[$successor findITerm SI] getNet]
   set net $shift_net
+  set inverters 0
   while {$net ne [[$anchor findITerm QN] getNet]} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -325,10 +327,16 @@ foreach inst $ordered {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName] kind]} {
       error "chain $chain: [$successor getName] does not shift from [$anchor getName]"
     }
+    if {$kind eq "INV"} {
+      incr inverters
+    }
     set net [[$driver findITerm A] getNet]
+  }
+  if {$inverters % 2} {
+    error "chain $chain: [$successor getName] shifts the complement of [$anchor getName]"
   }
   [$inst findITerm SI] connect $shift_net
   [$successor findITerm SI] disconnect

@@ -6,3 +6,6 @@ PIN_SOURCE = build/pnr/floorplan.def
 
 $(PIN_SOURCE): FORCE
 	$(MAKE) --no-print-directory GRADE= $@
+
+# The revision's carried logic is synthesized against this grade's core period
+CORE_PERIOD_PS = 1000
