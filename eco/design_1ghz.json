@@ -49,18 +49,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +period_ns=1.0",
-      "+test=latency +period_ns=1.0",
-      "+test=random +seed=1 +period_ns=1.0",
-      "+test=random +seed=2 +period_ns=1.0",
-      "+test=core_reset +period_ns=1.0",
-      "+test=axil_reset +period_ns=1.0",
-      "+test=credits +period_ns=1.0",
-      "+test=merge +period_ns=1.0",
-      "+test=snoop +period_ns=1.0",
-      "+test=registers +period_ns=1.0",
-      "+test=counterexamples +period_ns=1.0",
-      "+test=snoop_priority +period_ns=1.0"
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=core_reset",
+      "+test=axil_reset",
+      "+test=credits",
+      "+test=merge",
+      "+test=snoop",
+      "+test=registers",
+      "+test=counterexamples",
+      "+test=snoop_priority"
     ],
     "timescale": "1ns/1ps"
   },
