@@ -841,7 +841,7 @@ The power is reported with its split by group.
 Throughput and latency
 ----------------------
 
-The testbench takes its clock period as ``+period_ns``, and the grade's sign-off configuration passes 1.0.
+The testbench takes its clock period as ``+period_ns``, which sign-off sets to the first clock's period in the design file, 1.0 ns in the grade's own.
 One grant in every cycle of the sustained workload then reads 1,000 M line requests/s, the locked minimum, and a single missed grant in 10,000 cycles reads 999.9 M/s and fails.
 The frequency itself is proved by timing, not by the testbench.
 Latency stays at 5 of the allowed 8 cycles.

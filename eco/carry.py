@@ -43,6 +43,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--synthesize", help="command that synthesizes a trial wrapper, with {out}, {sdc} and {wrapper}")
     parser.add_argument("--period", type=int, default=1111, help="core clock period in ps")
+    parser.add_argument("--measure", help="command that writes the base arrival of each net in {nets} to {out}")
     arguments = parser.parse_args()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -308,12 +309,20 @@ def main():
         # late inputs at any period, so that the override stage keeps most of its reserve.
         late = {cuts[net][0] for net in lower_nets if net in cuts}
         late |= {cuts[net][0] for net in instance.pins.get("starve_any", []) if net in cuts}
+        # With measured arrivals each input takes its own, and the output is due 60 ps after the
+        # latest of the late ones.
         with open(folder / "wrapper.sdc", "w") as stream:
             stream.write(f"create_clock -name clk -period {arguments.period} [get_ports clk]\n")
-            stream.write("set_input_delay 120 -clock clk [delete_from_list [all_inputs] [get_ports clk]]\n")
-            for base_net in sorted(late):
-                stream.write(f"set_input_delay 520 -clock clk [get_ports {port_of[base_net]}]\n")
-            stream.write(f"set_output_delay {arguments.period - 580} -clock clk [all_outputs]\n")
+            if arrivals:
+                for base_net, port in sorted(port_of.items(), key=lambda item: item[1]):
+                    stream.write(f"set_input_delay {arrivals[base_net]:.0f} -clock clk [get_ports {port}]\n")
+                due = max(arrivals[base_net] for base_net in late) + 60
+                stream.write(f"set_output_delay {arguments.period - due:.0f} -clock clk [all_outputs]\n")
+            else:
+                stream.write("set_input_delay 120 -clock clk [delete_from_list [all_inputs] [get_ports clk]]\n")
+                for base_net in sorted(late):
+                    stream.write(f"set_input_delay 520 -clock clk [get_ports {port_of[base_net]}]\n")
+                stream.write(f"set_output_delay {arguments.period - 580} -clock clk [all_outputs]\n")
 
         with open(folder / "cuts.tsv", "w") as stream:
             for base_net, port in port_of.items():
@@ -353,6 +362,25 @@ def main():
         if not found:
             raise SystemExit(f"no cell count in {folder}/synth/cell_usage.txt")
         return int(found.group(1))
+
+    # ARRIVALS
+    # Every base net that a trial may read is timed in the routed base, both polarities included.
+    arrivals = {}
+    if arguments.measure:
+        nets = sorted({base_net for found in options.values() for base_net in found.values()}
+                      | {cut[0] for cut in cuts.values() if cut})
+        (out / "arrival_nets.txt").write_text("\n".join(nets) + "\n")
+        command = arguments.measure.format(nets=out / "arrival_nets.txt", out=out / "arrivals.tsv")
+        with open(out / "arrivals.log", "w") as stream:
+            if subprocess.run(command, shell=True, stdout=stream, stderr=subprocess.STDOUT).returncode:
+                raise SystemExit(f"the arrival measurement failed, see {out}/arrivals.log")
+        for line in (out / "arrivals.tsv").read_text().splitlines():
+            net, value = line.split("\t")
+            arrivals[net] = float(value)
+        missing = [net for net in nets if net not in arrivals]
+        if missing:
+            raise SystemExit(f"no arrival for {len(missing)} nets, such as {missing[0]}")
+        log.append(f"arrivals: {len(arrivals)} base nets timed, latest {max(arrivals.values()):.1f} ps")
 
     inverted_groups = set()
     trials = []

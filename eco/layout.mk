@@ -19,15 +19,19 @@ $(ECO_NETLIST): $(BUILD)/stamps/eco-synth
 ECO_CARRY_DIR = $(ECO_DIR)/carry
 ECO_MODULE_PORTS = clk:1:input,rst:1:input,snoop_hit:1:input,snoop_match:19:input,rec_snooped:1:input,rec_entry:5:input,cand_valid:16:input,cand_class:32:input,cand_idx:80:input,cand_first:16:input,req_pool:7:input,req_lower:16:input,starve_any:1:input,req:16:output
 ECO_WRAPPER_SYNTH = $(SYNTH) tools/eco_carry_synth.tcl {out} {sdc} {wrapper} $(ECO_DIR)/rtl/snoop_priority.sv
+# A grade may have the wrapper synthesized against the arrivals that its routed base measures, in
+# place of the fixed ones that suit the 900 MHz base.
+ECO_MEASURE = $(PNR_ENV) BASE_DIR=$(PNR_DIR) ARRIVAL_NETS={nets} ARRIVALS={out} $(PNR) -exit eco/arrivals.tcl
 ECO_CARRY_COMMAND = python3 eco/carry.py $(PNR_DIR)/final.v $(ECO_NETLIST) --out $(ECO_CARRY_DIR) \
-  --rtl-ports $(ECO_MODULE_PORTS) --synthesize '$(ECO_WRAPPER_SYNTH)'$(if $(CORE_PERIOD_PS), --period $(CORE_PERIOD_PS))
+  --rtl-ports $(ECO_MODULE_PORTS) --synthesize '$(ECO_WRAPPER_SYNTH)'$(if $(CORE_PERIOD_PS), --period $(CORE_PERIOD_PS))$(if \
+  $(ECO_MEASURED_ARRIVALS), --measure '$(ECO_MEASURE)')
 ECO_WRAPPER_COMMAND = $(SYNTH) tools/eco_carry_synth.tcl $(ECO_CARRY_DIR)/synth $(ECO_CARRY_DIR)/wrapper.sdc \
   $(ECO_CARRY_DIR)/wrapper.sv $(ECO_DIR)/rtl/snoop_priority.sv
 ECO_EDITS_COMMAND = python3 eco/edits.py $(ECO_CARRY_DIR)/synth/snoop_priority_carry.v $(ECO_CARRY_DIR) \
   --revision $(ECO_NETLIST) --output $(ECO_CARRY_DIR)/edits.tcl
 
 $(BUILD)/stamps/eco-carry: eco/carry.py eco/netlists.py eco/edits.py tools/eco_carry_synth.tcl $(PNR_DIR)/final.v \
-  $(ECO_NETLIST) $(ECO_DIR)/rtl/snoop_priority.sv FORCE
+  $(ECO_NETLIST) $(ECO_DIR)/rtl/snoop_priority.sv $(if $(ECO_MEASURED_ARRIVALS),eco/arrivals.tcl $(PNR_DIR)/post_route.spef) FORCE
 	$(call stamp,$(ECO_CARRY_COMMAND) $(ECO_WRAPPER_COMMAND) $(ECO_EDITS_COMMAND))
 
 $(ECO_CARRY_DIR)/edits.tcl: $(BUILD)/stamps/eco-carry

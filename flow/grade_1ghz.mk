@@ -9,3 +9,7 @@ $(PIN_SOURCE): FORCE
 
 # The revision's carried logic is synthesized against this grade's core period
 CORE_PERIOD_PS = 1000
+
+# Synthesis at 1.0 ns moved the heads' candidate signals about 330 ps into the cycle, where the
+# wrapper's fixed arrivals take 120 ps, so the wrapper is synthesized against the base's own.
+ECO_MEASURED_ARRIVALS = 1
