@@ -78,7 +78,7 @@ reason = "the six flops of the new rule hang on existing clock leaves of clk_cor
 figure = "cells_added"
 max = 300
 
-# 2% of the 60,152 placed instances of the 1.0 GHz base, taps, fillers and macros left out
+# 2% of the 60,846 placed instances of the 1.0 GHz base, taps, fillers and macros left out
 [[goal]]
 figure = "cells_moved"
-max = 1203
+max = 1216
