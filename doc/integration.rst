@@ -33,6 +33,34 @@ Every rule of these notes holds for both.
 
 
 
+Speed grades
+============
+
+The block comes in two speed grades, each in both revisions, made from the same RTL and the same ECO patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Grade
+     - ``clk_core``
+     - ``clk_axil``
+     - Layouts
+   * - 900 MHz
+     - 1.111 ns
+     - 2.222 ns
+     - ``build/pnr``, ``build/eco/pnr``
+   * - 1.0 GHz
+     - 1.000 ns
+     - 2.000 ns
+     - ``build/1ghz/pnr``, ``build/1ghz/eco/pnr``
+
+Both grades have the same abstract: pins, pin order, pin shapes, outline and power straps are equal, so the chip places either grade in the same spot.
+They differ in their timing views and constraints, which ``make handoff`` writes for the 900 MHz grade and ``make GRADE=1ghz handoff`` for the 1.0 GHz grade, and in the budgets that the chip may spend outside the block.
+Every port keeps its share of the period, so at 1.0 GHz the chip has 650 ps outside on the cache port, 450 ps on the engine and trace ports and 800 ps on the AXI4-Lite port.
+The macros draw 40 mW at full load in the 1.0 GHz grade, against 36 mW at 900 MHz, and the rules of the other sections hold for both grades.
+
+
 Link layer
 ==========
 

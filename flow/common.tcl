@@ -55,9 +55,12 @@ proc open_stage {stage} {
 
 # From the clock tree on, every stage is timed at the slow corner for setup and at both corners
 # for hold. The macros have one typical view, read into each corner, and the SDC derates them.
-proc open_stage_corners {stage} {
+proc open_stage_corners {stage {folder ""}} {
   global pnr_dir signal_layers clock_layers timing_corners
-  read_db $pnr_dir/$stage.odb
+  if {$folder eq ""} {
+    set folder $pnr_dir
+  }
+  read_db $folder/$stage.odb
   define_corners {*}[dict keys $timing_corners]
   dict for {name kit_corner} $timing_corners {
     lassign [library_files $kit_corner] lefs libs

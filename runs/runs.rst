@@ -608,3 +608,133 @@ named in the last column gives the cause and the fix.
      - 0
      - 24,497 die; 264 cells added, 0 moved
      - ``eco.rst``
+   * - starting-1
+     - 9f1d4e7 and 2482ccb
+     - release 1.1's routed base timed at 1.0 ns with its sign-off parasitics, by endpoint class, and again with the loop's cells at SLVT: 201 override-stage endpoints below 80 ps (68 at SLVT), none elsewhere
+     - +36.4 at 1.0 ns
+     - 0
+     - not timed
+     - none
+     - 0
+     - 24,497 die
+     - ``speed_grade.rst``
+   * - synth-1ghz-1
+     - 1bf0dc1
+     - synthesis of the frozen RTL at 1.0 ns: 48,881 cells, 6.7% SLVT
+     - +1 (estimate)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 6,830 standard cells
+     - ``speed_grade.rst``
+   * - place-1ghz-1 to -4
+     - ed5c4e8
+     - placements judging the loop group and the reserve before the tree; the group cost the stage 26 to 33 ps and was dropped
+     - +43.9 to +107.2 (placement RC); stage 35.0 to 139.7 (global route RC)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - ``speed_grade.rst``
+   * - rebuild-3
+     - 1bbc83d
+     - ``make gds eco-gds`` of the 900 MHz grade from a clean checkout, 14.5 minutes: final DEFs equal to release 1.1's by SHA-256
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not checked
+     - 24,497 die
+     - ``speed_grade.rst``
+   * - layout-1ghz-1
+     - 1bbc83d
+     - 1.0 GHz base, arbiter padding 3, repairs aimed at 80 ps; arbiter region above the average density
+     - +80.6 routed; stage 109.3
+     - 0
+     - +6.0 at FF
+     - none
+     - 0
+     - 24,497 die
+     - ``speed_grade.rst``
+   * - signoff-1ghz-0
+     - 42a8f5f
+     - trial sign-off of layout-1ghz-1, stopped after 21 checks: timing, electrical, LVS and equivalence pass, power and IR drop stop on the workload's run name
+     - all 36 slack items pass
+     - 0
+     - pass
+     - none
+     - not run
+     - 24,497 die
+     - ``speed_grade.rst``
+   * - layout-1ghz-2
+     - 2482ccb and 42a8f5f
+     - padding 5, aimed at 80 ps
+     - +72.0 routed; stage 83.1
+     - 0
+     - +6.1 at FF
+     - none
+     - 0
+     - 24,497 die
+     - ``speed_grade.rst``
+   * - eco-1ghz-1 to -3
+     - 37f07f5 to 68bb31c
+     - the revision on layouts 1 and 2: two script faults, then 357 and 335 cells added (limit 300)
+     - -33.8 and +6.9 (global route)
+     - 0
+     - not timed
+     - none
+     - not routed
+     - 357, 335 added
+     - ``speed_grade.rst``
+   * - layout-1ghz-3
+     - 68bb31c
+     - padding 4, aimed at 110 ps: the grade's base
+     - +66.4 routed; stage 127.1
+     - 0
+     - +6.1 at FF
+     - none
+     - 0
+     - 24,497 die; 60,846 placed
+     - ``speed_grade.rst``
+   * - layout-1ghz-4
+     - 68bb31c
+     - padding 5, aimed at 110 ps
+     - +66.8 routed; stage 98.4
+     - 0
+     - +6.1 at FF
+     - none
+     - 0
+     - 24,497 die
+     - ``speed_grade.rst``
+   * - eco-1ghz-4, -5
+     - 68bb31c
+     - the revision on layouts 3 and 4: 264 and 253 cells added, 12 and 1 of them for setup
+     - +52.0 and +28.0 routed
+     - 0
+     - +6.2 and +6.4 at FF
+     - none
+     - 0
+     - 264, 253 added
+     - ``speed_grade.rst``
+   * - hold-1ghz-1
+     - 68bb31c
+     - hold-repair report on layout-1ghz-3 at FF: 2,098 hold-repair cells, 141.5 um2 (targets 3,000 and 210)
+     - not timed
+     - not timed
+     - +6.1 at FF, own extraction
+     - none
+     - 0
+     - 24,497 die
+     - ``speed_grade.rst``
+   * - ci-3
+     - 72eaaf1
+     - CI (``.ci/run``, empty HOME, ``CI_JOBS`` 8) on a clean checkout with both grades, beside the first stages of signoff-8: pass in 10 min 51 s
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - none
+     - ``README.md``
