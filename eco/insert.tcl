@@ -165,6 +165,35 @@ if {[llength $pending] > 0} {
   error "[llength $pending] new cells have no placed neighbour"
 }
 
+# A grade may hold the new cells inside the base's arbiter region, the middle nine tenths of the
+# base arbiter's cells each way, which the base kept below the average density for them.
+if {$eco_arbiter_region} {
+  set xs {}
+  set ys {}
+  foreach inst [arbiter_instances] {
+    if {![dict exists $new_set $inst]} {
+      lappend xs [[$inst getBBox] xMin]
+      lappend ys [[$inst getBBox] yMin]
+    }
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set cut [expr {[llength $xs] / 20}]
+  lassign [list [lindex $xs $cut] [lindex $ys $cut] [lindex $xs end-$cut] [lindex $ys end-$cut]] x0 y0 x1 y1
+  set moved 0
+  foreach inst $new_cells {
+    lassign [$inst getLocation] x y
+    set clamped [list [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]]
+    if {$clamped ne [list $x $y]} {
+      $inst setLocation {*}$clamped
+      incr moved
+    }
+  }
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  puts [format "eco: %d new cells moved into the arbiter region %.1f,%.1f to %.1f,%.1f um" $moved \
+    [expr {$x0 / $units}] [expr {$y0 / $units}] [expr {$x1 / $units}] [expr {$y1 / $units}]]
+}
+
 # SCAN CHAINS
 set chain_of {}
 set chains {}

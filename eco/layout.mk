@@ -45,7 +45,7 @@ $(ECO_CARRY_DIR)/edits.tcl: $(BUILD)/stamps/eco-carry
 # and the nets that changed are routed again. Fill, netlist and GDS follow as in the base flow.
 ECO_PNR_DIR = $(ECO_DIR)/pnr
 ECO_PNR_ENV = BASE_DIR=$(PNR_DIR) EDITS=$(ECO_CARRY_DIR)/edits.tcl PNR_DIR=$(ECO_PNR_DIR) SDC=$(PNR_SDC) \
-  PNR_OPTIONS=$(PNR_OPTIONS)$(if $(GRADE_SETTINGS), GRADE_SETTINGS=$(GRADE_SETTINGS))
+  PNR_OPTIONS=$(PNR_OPTIONS)$(if $(GRADE_SETTINGS), GRADE_SETTINGS=$(GRADE_SETTINGS))$(if $(ECO_ARBITER_REGION), ECO_ARBITER_REGION=1)
 ECO_PNR_COMMON = $(PNR_COMMON) eco/settings.tcl
 
 define eco_stage

@@ -6,3 +6,4 @@ set eco_slew_margin 10                 ;# percent, for the routed wires of the n
 # The revision's hold pass keeps only 2 ps in hand, because every hold cell counts against the 300
 # added cells, and the new paths that come near hold are short, so routing moves them by about 1 ps.
 set eco_hold_margin 2                  ;# ps, at both corners
+set eco_arbiter_region [setting_from_env ECO_ARBITER_REGION 0]   ;# new cells start inside the arbiter region
