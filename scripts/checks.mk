@@ -27,11 +27,14 @@ check-slvt:
 POWER_NETLIST ?= $(PNR_DIR)/final.v
 POWER_SPEF ?= $(SIGNOFF_OUT)/parasitics/TT.spef
 POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+POWER_MACRO_LIBS ?= $(sort $(wildcard $(SIGNOFF_OUT)/power/macro*.lib))
+POWER_LIMITS ?= signoff/$(GRADE_NAME).limits.toml
 
 .PHONY: power-groups
 
 power-groups:
 	POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	  POWER_MACRO_LIBS="$(POWER_MACRO_LIBS)" POWER_LIMITS=$(POWER_LIMITS) $(PNR_ENV) \
 	  sta -no_init -exit scripts/power_groups.tcl
 
 # BAD INPUTS
