@@ -3,7 +3,7 @@ Langur-D2H design review
 ============================
 
 The plan was reviewed before design work by working concrete cases through it, and the settled micro-architecture was reviewed again in the same way.
-DR-1 to DR-13 come from the first review and RC-1 to RC-6 from the second. DR-14 to DR-18 come from the review of release 1.1, which recovers the base's hold-repair area.
+DR-1 to DR-13 come from the first review and RC-1 to RC-6 from the second. DR-14 to DR-18 come from the review of release 1.1, which recovers the base's hold-repair area, and DR-19 to DR-24 from the review of release 1.2, which adds a 1.0 GHz grade.
 Every fix below is part of the specification.
 
 Covers are testbench runs (``+test=NAME``), the Murphi models in ``formal/`` and flow runs.
@@ -168,3 +168,52 @@ commit 27f4f94) and its hold-repair report (run hold-2), see ``runs/hold_repair.
      - Each stitch writes its own chain file (``scan_chains_place.txt`` after placement, ``scan_chains.txt`` after the tree), and sign-off's build runs the check on the final layout with the final chain file (``make check-floorplan-final``)
      - ``make check-floorplan-final`` passes on layout-7, and fails on a copy of the chain file in which chain 4 is one flop longer (``FAIL scan: chain 4 is clk_core, 1106 flops, parity 0, but ... records clk_core 1107 0``)
 
+
+
+Release 1.2 review
+==================
+
+Release 1.2 adds a 1.0 GHz speed grade of both revisions from the same RTL and ECO patch, and keeps the
+900 MHz grade as released. The figures below are from the grade's run record, ``runs/speed_grade.rst``:
+the starting list (starting-1), the grade's base layout (layout-1ghz-3, commit 68bb31c) and the
+revision on it, and the grade's sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - DR-19
+     - At 1.0 ns the override stage keeps about 28 ps against the 80 ps that the base must leave, and clock scheduling cannot make it up, because the loop's longest paths start and end at the same state registers and the tag macros need their early clock for hold
+     - serious
+     - The grade is synthesized at 1.0 ns, the loop's cells go to SLVT after placement, and the repairs before and after the tree time the stage with its reserve. A placement group for the arbiter, the head stages' output registers and the grant register was tried and dropped, since it cost the stage 26 to 33 ps at placement. No clock is scheduled for the stage
+     - Starting list: 201 stage endpoints below 80 ps, worst 36.4 ps, and 68 below with the loop at SLVT (the worst path, from the cache port's response register, was already SLVT). Layout-1ghz-3 keeps 127.1 ps on the stage, routed (``make GRADE=1ghz loop-report-routed``)
+   * - DR-20
+     - A base that spends the revision's share (25% SLVT, 3,000 hold cells, paths at +5 ps outside the stage) leaves the revision no room
+     - serious
+     - The base is held to 24.5% SLVT, 10 ps of setup outside the stage (the repairs' margin), 80 ps on the stage (the repairs aim at 110 ps) and its arbiter region below the average density (4 sites of padding). The revision's new cells start inside that region
+     - Layout-1ghz-3: SLVT 15.9% of the base (``make GRADE=1ghz final-checks`` with its 24.5% limit), arbiter region 45.7% against 53.4%, hold-repair cells 2,098 (hold-1ghz-1). The revision adds 257 cells and keeps its arbiter region at 47.7%
+   * - DR-21
+     - A total energy a request of 52.8 pJ leaves the logic 13.5% more than in release 1.1, not the intended few percent
+     - moderate
+     - The macros count the grade's 40.016 mW and the rest at most 5% more energy a request, so the TT workload power is at most 51.8 mW (locked)
+     - Sign-off's power goal on both revisions of the grade
+   * - DR-22
+     - A projection that moves every class by 111 ps misses the AXI-domain paths, which lose 222 ps, and reports no endpoint below target
+     - moderate
+     - The starting list times release 1.1's routed base with the grade's constraints and its own sign-off parasitics, by class, against each class's target
+     - Starting list (starting-1): every class timed; only the override stage falls below its target. The AXI domain keeps 843.0 ps and the crossings 696.9 ps
+   * - DR-23
+     - A post-route hold margin taken from the revision's hold change on the finished 1.0 GHz base makes the base depend on its own revision
+     - serious
+     - The post-route margin stays 6 ps, the base is frozen once before the revision, and the revision repairs its own hold within its 300 cells
+     - The revision's ``[frozen]`` start is the grade's base DEF, its hold pass added no cell, and sign-off's hold check passes on it at SS and FF
+   * - DR-24
+     - The bench's rate is grants a cycle times its own clock, so at 1.0 ns a single missed grant in 10,000 cycles reads 999.9 M/s
+     - minor
+     - The target is one grant a cycle at the bench's 1.0 ns, and the frequency is left to timing. Sign-off passes the design file's first clock period, 1.0 ns, to every bench run
+     - The bench figure of the grade's sign-off: 1,000 M line requests/s, 5 cycles of latency

@@ -29,3 +29,18 @@ langur_d2h_eco,setup_slack_ns,0.087517
 langur_d2h_eco,synth_cells,48913
 langur_d2h_eco,timed_endpoints,35934
 langur_d2h_eco,wire_length_um,686553
+langur_d2h_1ghz,bench_line_requests_mps,1000
+langur_d2h_1ghz,bench_request_latency_cycles,5
+langur_d2h_1ghz,cell_area_um2,8373.57
+langur_d2h_1ghz,core_area_um2,23145.2
+langur_d2h_1ghz,die_area_um2,24497
+langur_d2h_1ghz,excepted_endpoints,12
+langur_d2h_1ghz,exceptions,6
+langur_d2h_1ghz,hold_slack_ns,0.004544
+langur_d2h_1ghz,max_delays_ns,1
+langur_d2h_1ghz,period_ns,1
+langur_d2h_1ghz,power_mw,51.5047
+langur_d2h_1ghz,setup_slack_ns,0.09211
+langur_d2h_1ghz,synth_cells,48861
+langur_d2h_1ghz,timed_endpoints,35910
+langur_d2h_1ghz,wire_length_um,658978

@@ -301,6 +301,75 @@ one gate, 50 ps, on the worst one), but the base's own wall of stage paths near 
 cells of repair. On layout-1ghz-3 the revision adds 264 cells, 12 of them for setup, and keeps +52.0
 ps routed and +6.2 ps of hold at FF by the flow's count.
 
+That revision failed one rule of its own floorplan check (``make GRADE=1ghz eco-checks`` in the first
+sign-off build)::
+
+   FAIL arbiter: arbiter region (146,62 to 180,124 um) is 53.8% full, not below the average 53.6%
+
+Its new cells are arbiter cells by name, and the insertion had put each at the centre of the cells
+that it connects, which for most lies west of the arbiter among the head stages. They moved the
+region's west edge from 155 to 146 um, into denser logic. The grade now starts the new cells inside
+the base's arbiter region, the box that the base holds below the average density for them
+(``ECO_ARBITER_REGION`` in ``flow/grade_1ghz.mk``, commit 4dc7ea2). In eco-1ghz-6, 177 of the 257 new
+cells were moved in, the region stays 47.7% full against 53.6%, and the revision adds 257 cells
+(5 for setup) with +42.1 ps routed and +6.2 ps of hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Base
+     - Cells added
+     - Of them setup repair
+     - Setup, routed
+     - Arbiter region
+   * - eco-1ghz-4
+     - layout-1ghz-3
+     - 264
+     - 12
+     - +52.0
+     - 53.8% against 53.6% (FAIL)
+   * - eco-1ghz-6
+     - layout-1ghz-3
+     - 257
+     - 5
+     - +42.1
+     - 47.7% against 53.6%
+
+Power by group (power-1ghz-1)
+-----------------------------
+
+``make GRADE=1ghz power-groups`` on the base of signoff-8, with that run's TT parasitics and workload
+activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - mW
+   * - Clock network
+     - 811
+     - 3.405
+   * - Registers
+     - 7,920
+     - 4.222
+   * - Combinational logic
+     - 50,017
+     - 3.731
+   * - Hold-repair cells
+     - 2,098
+     - 0.058
+   * - Macros, at the grade's figures
+     - 20
+     - 40.088
+   * - Total
+     - 60,866
+     - 51.505
+
+The bound is 51.8 mW. Everything but the macros takes 11.417 mW at 1,000 M requests/s, 11.42 pJ a
+request against 11.27 pJ in release 1.1 (1.3% more, within the 5% that the bound allows).
+
 Hold repair and macro clocks (hold-1ghz-1)
 ------------------------------------------
 
