@@ -110,10 +110,10 @@ SIGNOFF_BUILD += $(ECO_PNR_DIR)/final.gds eco-checks
 SIGNOFF_CONFIGS += signoff/$(GRADE_NAME)_eco.toml
 
 # OVERRIDE STAGE ON THE REVISION
-# The base's report on the revision's routed layout. Groups below the 110 ps reserve show what
+# The base's report on the revision's routed layout. Groups below the reserve show what
 # the change used of it; sign-off judges the slack itself.
 eco-loop-report: $(ECO_PNR_DIR)/route.odb flow/loop_report.tcl
-	@PNR_DIR=$(ECO_PNR_DIR) SDC=$(PNR_SDC) LOOP_STAGE=route LOOP_PARASITICS=extracted \
+	@PNR_DIR=$(ECO_PNR_DIR) SDC=$(PNR_SDC) $(if $(GRADE_SETTINGS),GRADE_SETTINGS=$(GRADE_SETTINGS)) LOOP_STAGE=route LOOP_PARASITICS=extracted \
 	  LOOP_REPORT=$(ECO_PNR_DIR)/reports/loop_slack_route.rpt $(PNR) -exit flow/loop_report.tcl \
 	  > $(ECO_PNR_DIR)/logs/loop_report_route.log 2>&1 || { tail -n 30 $(ECO_PNR_DIR)/logs/loop_report_route.log; exit 1; }
 	@cat $(ECO_PNR_DIR)/reports/loop_slack_route.rpt

@@ -738,3 +738,73 @@ named in the last column gives the cause and the fix.
      - not routed
      - none
      - ``README.md``
+   * - rebuild-4
+     - a7748e8
+     - ``make gds eco-gds`` of the 900 MHz grade from a clean checkout with an empty build folder, 13 minutes: final DEFs equal to release 1.1's by SHA-256
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not checked
+     - 24,497 die
+     - ``speed_grade.rst``
+   * - eco-1ghz-6
+     - 4dc7ea2
+     - the revision on layout-1ghz-3 with its new cells started in the arbiter region: 257 added, 5 for setup; region 47.7% against 53.6%
+     - +42.1 routed; stage 42.1 on the revision
+     - 0
+     - +6.2 at FF
+     - none
+     - 0
+     - 257 added
+     - ``speed_grade.rst``
+   * - signoff-8
+     - 72eaaf1
+     - ``signoff run --record`` on the 1.0 GHz base in a clean checkout (its DEF equals layout-1ghz-3's): SIGNOFF PASS, 28 checks
+     - +92.1 at SS
+     - 0
+     - +4.5 at FF, +19.4 at SS
+     - none
+     - 0
+     - 24,497 die; 60,846 placed
+     - ``speed_grade.rst``
+   * - signoff-9
+     - 4dc7ea2
+     - ``make GRADE=1ghz signoff`` for the revision's configuration from a clean checkout with an empty build folder: both revisions rebuilt, own checks pass on both, SIGNOFF PASS on the revision, 29 checks
+     - +57.7 at SS
+     - 0
+     - +4.5 at FF, +19.4 at SS
+     - none
+     - 0
+     - 257 added, 0 moved, 517 nets rerouted
+     - ``speed_grade.rst``
+   * - power-1ghz-1
+     - a7748e8
+     - ``make GRADE=1ghz power-groups`` on signoff-8's base: 51.505 mW (bound 51.8), 0.058 mW in hold-repair cells
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0
+     - 24,497 die
+     - ``speed_grade.rst``
+   * - hold-change-3
+     - a47ecf0
+     - ``make GRADE=1ghz hold-change`` on signoff-8's base and signoff-9's revision at FF: no endpoint fell by more than 4.08 ps, least hold +4.47 ps (base) and +4.54 ps (revision)
+     - not timed
+     - not timed
+     - +4.5 at FF
+     - none
+     - 0
+     - 24,497 die
+     - ``speed_grade.rst``
+   * - grant-trace-5
+     - a47ecf0
+     - the regression on the 1.0 GHz netlists of signoff-8 and signoff-9: RTL runs as in grant-trace-4, random seeds 1 to 10 and workload seed 1 on both final netlists, traces equal to the RTL's
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 352 of 352 runs passed
+     - ``speed_grade.rst``

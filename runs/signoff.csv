@@ -44,3 +44,18 @@ langur_d2h_1ghz,setup_slack_ns,0.09211
 langur_d2h_1ghz,synth_cells,48861
 langur_d2h_1ghz,timed_endpoints,35910
 langur_d2h_1ghz,wire_length_um,658978
+langur_d2h_1ghz_eco,bench_line_requests_mps,1000
+langur_d2h_1ghz_eco,bench_request_latency_cycles,5
+langur_d2h_1ghz_eco,cell_area_um2,8404.64
+langur_d2h_1ghz_eco,core_area_um2,23145.2
+langur_d2h_1ghz_eco,die_area_um2,24497
+langur_d2h_1ghz_eco,excepted_endpoints,12
+langur_d2h_1ghz_eco,exceptions,6
+langur_d2h_1ghz_eco,hold_slack_ns,0.004497
+langur_d2h_1ghz_eco,max_delays_ns,1
+langur_d2h_1ghz_eco,period_ns,1
+langur_d2h_1ghz_eco,power_mw,51.5362
+langur_d2h_1ghz_eco,setup_slack_ns,0.057665
+langur_d2h_1ghz_eco,synth_cells,49055
+langur_d2h_1ghz_eco,timed_endpoints,35934
+langur_d2h_1ghz_eco,wire_length_um,662914
