@@ -808,3 +808,13 @@ named in the last column gives the cause and the fix.
      - not routed
      - 352 of 352 runs passed
      - ``speed_grade.rst``
+   * - handoff-6
+     - 72eaaf1 (base) and 4dc7ea2 (revision)
+     - hand-off views of the 1.0 GHz grade from signoff-8 and signoff-9, port check at SS, TT and FF on both revisions, abstracts equal to release 1.1's in pins, order, shapes and outline
+     - +92.1 (cache port output, sign-off, base)
+     - 0
+     - +32.0 (cache port input, block, base)
+     - none
+     - not checked
+     - 1,545 pins, 184.41 x 132.84 um
+     - ``speed_grade.rst``

@@ -425,3 +425,52 @@ counts), so the change used at most 85.0 ps of the base's 127.1 ps. The hold cha
 FF (hold-change-3) is at most 4.08 ps on any endpoint, against 3.77 ps in release 1.1, and the least
 hold is +4.47 ps on the base and +4.54 ps on the revision. The grant-trace regression passed 352 of 352
 runs on the RTL and on both final netlists (grant-trace-5).
+
+Hand-off views (handoff-6)
+--------------------------
+
+The base's views were built in the checkout of signoff-8, whose GDS sign-off judged (a GDS rebuilt
+elsewhere differs in its header, and the hand-off refuses it), with ``make GRADE=1ghz handoff
+handoff-check handoff-compare``, against release 1.1's abstract from handoff-5::
+
+   port check: 0 failures
+   lef compare: langur_d2h, size 184.41 x 132.84, 1545 pins equal in order, direction and shape
+
+Port slacks of the base's models at SS, next to the block timed with its own parasitics (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - Sign-off
+     - Block
+     - Model
+   * - Cache port outputs
+     - setup
+     - 92.1
+     - 93.0
+     - 134.3
+   * - Cache port inputs
+     - setup
+     - 
+     - 134.2
+     - 208.3
+   * - Engine outputs
+     - setup
+     - 173.9
+     - 164.0
+     - 211.4
+   * - AXI4-Lite outputs
+     - setup
+     - 854.6
+     - 841.9
+     - 869.6
+
+The revision's views were built in the checkout of signoff-9 with ``make GRADE=1ghz handoff-eco
+handoff-check-eco``, and its port check passed at SS, TT and FF (``port check: 0 failures``; cache port
+outputs +88.2 ps in sign-off, +88.8 ps on the block, +130.2 ps on the model at SS). Its abstract,
+compared by ``scripts/lef_pins_compare.py``, equals both release 1.1's revision abstract and the 1.0
+GHz base's: 1,545 pins equal in order, direction and shape, 184.41 x 132.84 um. A first try of
+``make handoff-compare`` for the revision pointed the make at the revision's folder without its
+sign-off report and stopped before comparing; the script was then run on the built abstract.

@@ -5,28 +5,104 @@ accelerator. It takes line requests from 16 engines through one 64-entry queue e
 request per cycle to the oldest eligible head under programmable weights and a starvation limit,
 merges reads to lines already in flight in a 19-entry window, and issues the rest to the cache port
 under request and data credits. Host completions fan out to every merged engine in one cycle. It is one
-flat ASAP7 block at 900 MHz with 20 register-file macros and an AXI4-Lite register port at 450 MHz.
+flat ASAP7 block with 20 register-file macros and an AXI4-Lite register port at half the core clock,
+built in two speed grades from the same RTL: 900 MHz and 1.0 GHz.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed base of release 1.1 (layout-7, commit 27f4f94): engine queues in two west
-columns and a south row, the merge window's tag macros near the cache port on the east edge, signals
-on M2 to M7.
+The picture is the routed base of the 1.0 GHz grade (layout-1ghz-3, commit 68bb31c): engine queues
+in two west columns and a south row, the merge window's tag macros near the cache port on the east
+edge, signals on M2 to M7. The 900 MHz grade has the same floorplan, pins and grid.
 
 ## Revisions
 
-Two revisions ship, alike at the ports, pins, outline and power grid (see
+Two revisions ship in each speed grade, alike at the ports, pins, outline and power grid (see
 [doc/integration.rst](doc/integration.rst)):
 
-- **Base**: the frozen RTL (commit 51af1fd) through the whole layout flow, in `build/pnr/`.
+- **Base**: the frozen RTL (commit 51af1fd) through the whole layout flow, in `build/pnr/` (900 MHz)
+  and `build/1ghz/pnr/` (1.0 GHz).
 - **Snoop priority**: after a host snoop blocks merging on a line, the lowest-numbered engine whose
   head reads that line wins the next grant, once, ahead of age order
-  ([eco/snoop_priority.rst](eco/snoop_priority.rst)). It is made as an ECO on the base's routed
-  database by the scripted stages of `eco/layout.mk`, in `build/eco/pnr/`: 264 cells added, none
-  moved, the wires of 207 nets routed again, and 502 nets whose routes changed by sign-off's count
-  ([runs/eco.rst](runs/eco.rst)).
+  ([eco/snoop_priority.rst](eco/snoop_priority.rst)). It is made as an ECO on the grade's routed base
+  by the scripted stages of `eco/layout.mk`, in `build/eco/pnr/` and `build/1ghz/eco/pnr/`. At 900 MHz
+  it adds 264 cells and moves none, routes the wires of 207 nets again, and changes the routes of 502
+  nets by sign-off's count ([runs/eco.rst](runs/eco.rst)).
 
-## Targets and results
+`make TARGET` builds the 900 MHz grade and `make GRADE=1ghz TARGET` the 1.0 GHz grade, from the grade's
+own constraints (`constraints/1ghz/`), flow settings (`flow/settings_1ghz.tcl`, `flow/grade_1ghz.mk`),
+design files and sign-off configurations (`signoff/langur_d2h_1ghz*.toml`).
+
+## Release 1.2: the 1.0 GHz grade
+
+Release 1.2 adds a 1.0 GHz speed grade of both revisions, made from the frozen RTL and the `eco/`
+patch, and keeps the 900 MHz grade as released: from a clean checkout of a7748e8 with an empty build
+folder, `make gds eco-gds` rebuilt both 900 MHz layouts in 13 minutes, and both final DEFs equal
+release 1.1's by SHA-256 (run rebuild-4). The 1.0 GHz abstract has release 1.1's pins, pin order, pin
+shapes and outline (`make GRADE=1ghz handoff-compare` on the views of run handoff-6).
+
+Both revisions of the 1.0 GHz grade are signed off. The base passed `signoff run --record` in a clean
+checkout of 72eaaf1 (signoff-8: SIGNOFF PASS, 28 checks passed), on a layout whose final DEF equals the
+head's (layout-1ghz-3). The revision passed in a clean checkout of 4dc7ea2 with an empty build folder,
+where `make GRADE=1ghz signoff`, limited to the revision's configuration, rebuilt both revisions to
+GDS, ran the project's own checks on both and signed off the revision (signoff-9: SIGNOFF PASS, 29
+checks passed). Both runs wrote their figures to `runs/signoff.csv`.
+
+| Target | Limit | Base | Snoop priority |
+|---|---|---|---|
+| Core clock, setup | 1.0 GHz at SS with 5% OCV and 33 ps uncertainty | +92.1 ps (func), +947.3 ps (shift); signoff-8 | +57.7 ps (func), +947.3 ps (shift); signoff-9 |
+| Hold | no negative slack at SS and FF | +4.5 ps at FF, +19.4 ps at SS; signoff-8 | +4.5 ps at FF, +19.4 ps at SS; signoff-9 |
+| Override stage | at least 80 ps at SS in the base, 10 ps elsewhere | 127.1 ps routed; layout-1ghz-3 (68bb31c); every path at least +92.1 ps in signoff-8 | 42.1 ps routed, so the change used at most 85.0 ps of it (weight counts); eco-1ghz-6 |
+| Hold-repair cells | at most 3,000 cells and 210 um2 at FF | 2,098 cells, 141.5 um2; hold-1ghz-1 | no hold cell added |
+| Line request rate | 1,000 M/s at the bench's 1.0 ns | 1,000 M/s; signoff-8 | 1,000 M/s; signoff-9 |
+| Request latency | at most 8 cycles | 5 cycles; signoff-8 | 5 cycles; signoff-9 |
+| Port budgets, port register skew | locked limits | met, 19.6 ps; signoff-8 | met, 19.6 ps; signoff-9 |
+| Static IR drop | 2% per rail at 2.223 and 1.112 mW a macro | 1.22% (estimate); signoff-8 | 1.22% (estimate); signoff-9 |
+| SLVT share | at most 24.5% of cells in the base, 25% in the revision | 15.6%; signoff-8's own check | 15.7%; signoff-9's own check |
+| Cells | about 48,000 | 48,708 logic cells, 60,846 placed; signoff-8 | 257 added (limit 300), 0 moved (limit 1,216, 2% of the base), 517 nets rerouted; signoff-9 |
+| Outline | 24,250 to 24,500 um2 die | 24,497 um2, 54.8% utilization; signoff-8 | the same outline, 54.9%; signoff-9 |
+| DRC and LVS | no error beyond a stock block's | pass, 0 router violations; signoff-8 | pass, 0 router violations; signoff-9 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 99.5%, 98.4%; 30 of 30, 20 of 20; signoff-8 | 99.5%, 99.2%; 30 of 30, 20 of 20; signoff-9 |
+| Grant trace against the model | every cycle of the sustained workload and of every random run | 110 of 110 RTL runs and 11 of 11 netlist runs pass, no mismatch in 4.13 M grants over both revisions; grant-trace-5, a47ecf0 | 110 of 110 RTL runs and 11 of 11 netlist runs pass; grant-trace-5 |
+| Power at TT on the workload | at most 51.8 mW | 51.50 mW, 40.09 mW of it the macros' figures; signoff-8, by group in power-1ghz-1 | 51.54 mW; signoff-9 |
+
+How the grade closed ([runs/speed_grade.rst](runs/speed_grade.rst)):
+
+- Release 1.1's layout timed at 1.0 ns with its own parasitics (starting-1) kept +36.4 ps, and only
+  the override stage fell short of its 80 ps: 201 endpoints, worst 36.4 ps. Its worst paths start at
+  the cache port's response register, not at a loop register, and the loop's cells on them were
+  already SLVT, so the SLVT estimate left the worst path where it was.
+- The grade is synthesized at 1.0 ns, the loop's cells go to SLVT after placement, and the repairs
+  before and after the tree time the override stage with a 110 ps reserve, which the stage is then
+  judged against at 80 ps. The arbiter keeps 4 sites of padding. A placement group for the arbiter,
+  the head stages' output registers and the grant register cost the stage 26 to 33 ps at placement
+  and was dropped. No clock is scheduled for the stage.
+- The revision's carried logic is synthesized against arrivals measured on the routed base, and its
+  new cells start inside the base's arbiter region.
+- Chains by gate and leaf, macro clocks by query, one delay cell an input and the post-route hold
+  repair to 6 ps at FF are reused unchanged. The tree gave the queue macros leads of 20 to 55 ps at
+  FF against needs of 31 to 45 ps; the macro inputs keep 647 hold cells.
+- CI adds the 1.0 GHz base (ci-3, 10 minutes 51 seconds beside a layout run).
+
+Known weaknesses of the grade:
+
+- The TT workload power of the base, 51.50 mW, is 0.3 mW under its bound.
+- The 80 ps that the plan leaves the revision on the stage was not enough in practice: on a base
+  repaired to 80 ps (layout-1ghz-2, 83.1 ps) the revision needed 91 cells of setup repair and 335 in
+  all, over its 300. The base's repairs therefore aim at 110 ps, and on the released base the revision
+  used up to 85.0 ps of the stage's 127.1 ps.
+- The stage's worst paths run from the cache port's response register (`u_cache_port.rsp_q_id`),
+  which the plan's reasoning for the stage did not name; scheduling that register's clock was not
+  tried, because the plan keeps clock scheduling off the stage and the port-register skew bar holds
+  that register.
+- The ECO scripts gained two options that only the 1.0 GHz grade turns on (measured arrivals for the
+  carried logic, new cells started in the arbiter region); the 900 MHz revision keeps its fixed
+  arrivals and placement, as signed off.
+- The duplicate finder still lists the detailed-route block of `eco/route.tcl` as a near copy of
+  `route_in_detail` in `flow/common.tcl`; the release did not touch that script.
+- The grade's sign-off ran with `make GRADE=1ghz signoff`, not with the 900 MHz grade in one `make
+  signoff`, whose 900 MHz half is release 1.1's signoff-7 on layouts that rebuild-4 reproduces.
+
+## 900 MHz grade: targets and results (release 1.1)
 
 Both revisions of release 1.1 are signed off. A whole `make signoff` from a clean checkout of commit
 27f4f94 with an empty build folder (run signoff-7) rebuilt both revisions to GDS, ran the project's
@@ -187,6 +263,10 @@ against the block's port budgets. The views of release 1.1 were built from the l
 signoff-7 (run handoff-5): both abstracts have the pins, pin order, pin shapes and outline of release
 1.0.1's (`scripts/lef_pins_compare.py` against the views of handoff-4), so integration is unchanged,
 and the port check passed on both ([runs/handoff.rst](runs/handoff.rst)).
+The 1.0 GHz views are built with `make GRADE=1ghz handoff` and `handoff-eco` into `build/1ghz/handoff/`
+from the layouts of signoff-8 and signoff-9 (run handoff-6): the base's abstract equals release 1.1's
+in its 1,545 pins, their order, direction and shapes, and its outline, and the port check passed at
+SS, TT and FF on both revisions; the revision's abstract equals it too ([runs/speed_grade.rst](runs/speed_grade.rst)).
 The grant-trace comparison of the two revisions is [runs/grant_trace.rst](runs/grant_trace.rst).
 
 ## Building and testing
@@ -202,7 +282,9 @@ It runs the sign-off command's lock, design, bench, mutant and coverage checks o
 design and bench checks on the snoop-priority revision, its level's unit bench, the grant-trace regression on a few seeds, the layout flow from synthesis
 through detailed placement with the scan chains stitched, the floorplan and scan check with its spoiled
 cases, the equivalence proof of the placed netlist against the RTL, and the sign-off command's early
-run on the placed DEF. Other targets:
+run on the placed DEF. It then does the same for the 1.0 GHz grade's base: lock, design and bench checks,
+the flow through detailed placement with the floorplan and scan check, the equivalence proof and the
+early run. Other targets, each also with `GRADE=1ghz`:
 
 | Target | What it does |
 |---|---|
@@ -225,7 +307,9 @@ run on the placed DEF. Other targets:
 | `make regress`, `regress-ci` | the grant-trace regression over 100 random and 10 workload seeds on both revisions and 10 random and 1 workload seed on both final netlists, or 5 RTL runs each for CI |
 | `make regress-cases`, `drain-cases` | spoiled traces that the comparison must reject, and spoiled hosts that the testbench's drain must catch |
 | `make handoff`, `handoff-eco` | the hand-off views of either revision, once it is signed off; `handoff-check` times them |
-| `make signoff` | both revisions to GDS, the project's own checks on both and both sign-off configurations (103 minutes in run signoff-7) |
+| `make signoff` | both revisions of both grades to GDS, the project's own checks on each and the four sign-off configurations, 900 MHz first (103 minutes for the 900 MHz grade in run signoff-7) |
+| `make GRADE=1ghz starting-list` | the 900 MHz grade's routed base timed with the 1.0 GHz constraints, by endpoint class, and with the loop's cells at SLVT |
+| `make GRADE=1ghz handoff-compare` | the 1.0 GHz abstract against the 900 MHz grade's: pins, order, shapes and outline |
 
 `build/` is a link to a folder under `/var/cache`, made by hand (`ln -s /var/cache/langur/build build`).
 A stage is redone when the content of its inputs changes.
