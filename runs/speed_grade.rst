@@ -111,7 +111,10 @@ Synthesis (synth-1ghz-1)
 ``make GRADE=1ghz synth`` (commit 1bf0dc1) maps the RTL against 1.0 ns in 2 minutes: 48,881 cells, 7,920
 of them registers, and 6,830.0 um2 of standard cells with 6.7% SLVT, against 48,923 cells, 6,854.2 um2 and
 6.2% at 1.111 ns. The synthesis estimate meets 1,000 ps with 1 ps to spare (FLOW-040), with the late
-derate of 15% that keeps room for the loop's reserve.
+derate of 15% that keeps room for the loop's reserve. Its latest path, from one engine's read pointer
+to another engine's head stage (``g_engine[9].u_queue.rp`` to ``g_engine[12].u_queue.slot_idx[1][1]``),
+is 17 gates deep after the register, against 22 gates on the latest path of the 1.111 ns netlist
+(``build/1ghz/synth/estimate.txt`` and the same file of release 1.1).
 
 Placement probes
 ----------------
