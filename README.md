@@ -37,7 +37,7 @@ design files and sign-off configurations (`signoff/langur_d2h_1ghz*.toml`).
 Release 1.2 adds a 1.0 GHz speed grade of both revisions, made from the frozen RTL and the `eco/`
 patch, and keeps the 900 MHz grade as released: from a clean checkout of a7748e8 with an empty build
 folder, `make gds eco-gds` rebuilt both 900 MHz layouts in 13 minutes, and both final DEFs equal
-release 1.1's by SHA-256 (run rebuild-4). The 1.0 GHz abstract has release 1.1's pins, pin order, pin
+release 1.1's by SHA-256 (run rebuild-4); no later commit changes a file that the layout stages read. The 1.0 GHz abstract has release 1.1's pins, pin order, pin
 shapes and outline (`make GRADE=1ghz handoff-compare` on the views of run handoff-6).
 
 Both revisions of the 1.0 GHz grade are signed off. The base passed `signoff run --record` in a clean
