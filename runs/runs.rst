@@ -818,3 +818,13 @@ named in the last column gives the cause and the fix.
      - not checked
      - 1,545 pins, 184.41 x 132.84 um
      - ``speed_grade.rst``
+   * - ci-4
+     - 96f5acd
+     - CI (``.ci/run``, empty HOME, ``CI_JOBS`` 8) on a clean checkout of the release head with both grades, machine otherwise idle: pass in 9 min 15 s
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - none
+     - ``README.md``

@@ -81,7 +81,8 @@ How the grade closed ([runs/speed_grade.rst](runs/speed_grade.rst)):
 - Chains by gate and leaf, macro clocks by query, one delay cell an input and the post-route hold
   repair to 6 ps at FF are reused unchanged. The tree gave the queue macros leads of 20 to 55 ps at
   FF against needs of 31 to 45 ps; the macro inputs keep 647 hold cells.
-- CI adds the 1.0 GHz base (ci-3, 10 minutes 51 seconds beside a layout run).
+- CI adds the 1.0 GHz base and passes in 9 minutes 15 seconds on a clean checkout of 96f5acd (ci-4;
+  10 minutes 51 seconds at 72eaaf1 beside a layout run, ci-3).
 
 Known weaknesses of the grade:
 
