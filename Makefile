@@ -29,11 +29,12 @@ all: synth
 # CONTENT STAMPS
 # A stamp holds the hashes of its inputs and the command that reads them. It is rewritten only when one of
 # them changes, so the stage behind it is redone for a change of content and not of file dates, and a new
-# checkout beside an existing build folder redoes nothing.
+# checkout beside an existing build folder redoes nothing. Each make writes its own new stamp, since the
+# grades' makes can read one stamp at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@: inputs changed"; fi
 endef
 
 FORCE:
@@ -185,14 +186,16 @@ final-checks: $(PNR_DIR)/final.v
 
 SIGNOFF_FLAGS ?= -j 8
 
-# The 900 MHz grade goes first, and every other grade follows in a make of its own.
+# Every other grade follows in a make of its own. It needs only the 900 MHz floorplan, whose pins it
+# copies, and the macros' power views, so that with make -j 2 the grades run side by side; without -j
+# the 900 MHz grade goes first.
 .PHONY: signoff-grade $(GRADES:%=signoff-%)
 signoff: signoff-grade $(if $(GRADE),,$(GRADES:%=signoff-%))
 
 signoff-grade: $(SIGNOFF_BUILD)
 	status=0; for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) run $$config $(SIGNOFF_FLAGS) || status=1; done; exit $$status
 
-$(GRADES:%=signoff-%): signoff-%: | signoff-grade
+$(GRADES:%=signoff-%): signoff-%: kit $(PNR_DIR)/floorplan.def
 	$(MAKE) --no-print-directory signoff GRADE=$*
 
 # GRANT-TRACE REGRESSION

@@ -5,18 +5,22 @@ CHECK_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 SLVT_LIMIT ?= 25
 CHECK_ENV = SIM=$(SIM)
 
+# Each netlist's runs have a folder named after its path, and each grade's RTL run one in the grade's
+# folder, so that the grades' checks can run side by side.
+CHECK_NAME = $(subst /,-,$(basename $(CHECK_NETLIST)))
+
 .PHONY: check-scan check-reset check-reset-rtl check-reset-netlist check-slvt check-cases
 
 check-scan:
-	$(CHECK_ENV) scripts/scan_flush $(CHECK_NETLIST) $(CHECK_CHAINS)
+	$(CHECK_ENV) scripts/scan_flush $(CHECK_NETLIST) $(CHECK_CHAINS) --work build/checks/scan/$(CHECK_NAME)
 
 check-reset: check-reset-rtl check-reset-netlist
 
 check-reset-rtl:
-	$(CHECK_ENV) scripts/reset_check --rtl $(RTL)
+	$(CHECK_ENV) scripts/reset_check --rtl $(RTL) --work $(BUILD)/checks/reset/rtl
 
 check-reset-netlist:
-	$(CHECK_ENV) scripts/reset_check --netlist $(CHECK_NETLIST)
+	$(CHECK_ENV) scripts/reset_check --netlist $(CHECK_NETLIST) --work build/checks/reset/$(CHECK_NAME)
 
 check-slvt:
 	scripts/slvt_share $(CHECK_NETLIST) --limit $(SLVT_LIMIT)
