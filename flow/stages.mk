@@ -137,6 +137,8 @@ $(foreach stage,cts route post_route,$(eval $(call pnr_rules,$(stage))))
 # Chain files come with the stages that stitch
 $(PNR_DIR)/scan_chains_place.txt: $(PNR_DIR)/scan_stitch.odb ;
 $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/cts.odb ;
+# The post-route stage writes its extracted parasitics beside its database
+$(PNR_DIR)/post_route.spef: $(PNR_DIR)/post_route.odb ;
 
 $(BUILD)/stamps/pnr_finish: flow/finish.tcl $(PNR_COMMON) $(PNR_DIR)/post_route.odb FORCE
 	$(call stamp,$(PNR_ENV) FINISH_STAGE=post_route $(PNR) -exit flow/finish.tcl)
