@@ -507,7 +507,7 @@ named in the last column gives the cause and the fix.
      - not routed
      - not routed
      - none
-     - ``README.md``
+     - ``releases.rst``
    * - rebuild-2
      - 23b498d
      - ``make gds eco-gds`` from a clean checkout of release 1.0.1 with an empty build folder, 9 min 17 s, final DEFs equal to signoff-6 by SHA-256
@@ -527,7 +527,7 @@ named in the last column gives the cause and the fix.
      - not routed
      - not routed
      - none
-     - ``README.md``
+     - ``releases.rst``
    * - signoff-7
      - 27f4f94
      - ``make signoff`` with ``--record`` from a clean checkout of release 1.1 with an empty build folder, 103 minutes: SIGNOFF PASS on both, own checks pass, final DEFs equal to layout-7
@@ -737,7 +737,7 @@ named in the last column gives the cause and the fix.
      - not routed
      - not routed
      - none
-     - ``README.md``
+     - ``releases.rst``
    * - rebuild-4
      - a7748e8
      - ``make gds eco-gds`` of the 900 MHz grade from a clean checkout with an empty build folder, 13 minutes: final DEFs equal to release 1.1's by SHA-256
@@ -827,4 +827,54 @@ named in the last column gives the cause and the fix.
      - not routed
      - not routed
      - none
-     - ``README.md``
+     - ``releases.rst``
+   * - signoff-10
+     - 1bf0f27
+     - ``make -j 2 signoff`` from a clean checkout with an empty build folder, both grades side by side, 135 minutes: all four layouts rebuilt, own checks pass on all four, SIGNOFF PASS on all four configurations (29, 30, 29, 30 checks), every final DEF and every figure equal to the recorded ones; a first start at 85f9722 stopped on a missing make rule
+     - +119.4, +87.5 (900 MHz); +92.1, +57.7 (1.0 GHz) at SS
+     - 0
+     - +4.1 (900 MHz), +4.5 (1.0 GHz) at FF
+     - none
+     - 0
+     - 24,497 die
+     - ``releases.rst``
+   * - release-9
+     - 1bf0f27
+     - signoff run --release on the 900 MHz base (layout of signoff-10), SIGNOFF PASS, 29 checks, record 17 of 17
+     - within the record (17 of 17 against ``signoff.csv``)
+     - 0
+     - within the record
+     - none
+     - 0
+     - 24,497 die
+     - ``releases.rst``
+   * - release-10
+     - 1bf0f27
+     - signoff run --release on the 900 MHz revision (layout of signoff-10), SIGNOFF PASS, 30 checks, frozen 8 of 8, record 17 of 17
+     - within the record (17 of 17 against ``signoff.csv``)
+     - 0
+     - within the record
+     - none
+     - 0
+     - 24,497 die; 264 cells added, 0 moved
+     - ``releases.rst``
+   * - release-11
+     - 1bf0f27
+     - signoff run --release on the 1.0 GHz base (layout of signoff-10), SIGNOFF PASS, 29 checks
+     - not read (verdict line only)
+     - not read
+     - not read
+     - none
+     - 0
+     - 24,497 die; 60,846 placed
+     - ``releases.rst``
+   * - release-12
+     - 1bf0f27
+     - signoff run --release on the 1.0 GHz revision (layout of signoff-10), SIGNOFF PASS, 30 checks
+     - not read (verdict line only)
+     - not read
+     - not read
+     - none
+     - 0
+     - 24,497 die; 257 cells added, 0 moved
+     - ``releases.rst``

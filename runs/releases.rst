@@ -1,0 +1,208 @@
+Releases
+========
+
+What each release holds, the ``make signoff`` run and the release runs that judged it, and the final
+DEFs that it ships. The README keeps one table of releases; this record keeps how each came about.
+The runs are rows of ``runs.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Revision
+     - Final DEF, SHA-256
+   * - 1.0 and 1.0.1, 900 MHz
+     - base
+     - 36f491a96aac0de00efa394ffaef428010ed6c77a3ec233455085beec64c9c5a
+   * - 1.0 and 1.0.1, 900 MHz
+     - snoop priority
+     - e5addbf8e6d26f3f741ddac90666bebfd408e5fcfd73feaeaec2f27c0a734699
+   * - 1.1 and 1.2, 900 MHz
+     - base
+     - 8bfa9487a81eb17f1b8469cfa33cba773e21cab301923f04e913c8f2a49e6764
+   * - 1.1 and 1.2, 900 MHz
+     - snoop priority
+     - b18cde2b1cf7f6d555bb59c1c877fa075dbc8efea9d6b5966635446b96e66d63
+   * - 1.2, 1.0 GHz
+     - base
+     - 91351922d6c6c0e345a0eebcfe55a473e843c3af088ee7b4cb681584de515858
+   * - 1.2, 1.0 GHz
+     - snoop priority
+     - b0d94bf414afe0b1cb7a88d71ab80134a067fa18b3eee230ead91ffd5590bb9a
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 1bf0f27: the code and ``runs/signoff.csv`` that signoff-10 and the release runs
+judged. Later commits add only documents and run records. It keeps the 900 MHz grade's layouts of
+release 1.1 and adds the 1.0 GHz grade of both revisions.
+
+One sign-off of all four (signoff-10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout of 1bf0f27 with an empty build folder (``../shared`` beside it for the lock
+check), one ``make -j 2 signoff`` rebuilt both revisions of both grades to GDS, ran the project's own
+checks on all four final layouts and ran the sign-off command on the four configurations. It took 135
+minutes: the four layouts and the own checks 21 minutes, then the 900 MHz configurations (revision 41
+minutes, base 44) beside the 1.0 GHz ones (revision 61, base 52). Each configuration ran with ``-j 8``,
+so the two grades side by side asked for 16 threads of the machine's 15 cores. The thread counts of the
+layout stages are pinned (8), as in every earlier run.
+
+Two commits made ``make -j 2 signoff`` possible, and neither changes a layout stage's input:
+
+- 85f9722: the 1.0 GHz grade's make waits only for the 900 MHz floorplan, whose pins it copies, and
+  the macros' power views, not for the whole 900 MHz sign-off; each make writes its own new stamp
+  before comparing it; and the scan flush and reset simulation of each netlist work in a folder named
+  after the netlist's path, since the four final netlists are all called ``final.v``.
+- 1bf0f27: the post-route stage's parasitics got a rule. The first start of the run, at 85f9722,
+  stopped after 3 minutes: the 1.0 GHz revision's carried logic reads the routed base's parasitics
+  for its measured arrivals, and with two jobs make looked for that file before the base was routed
+  (``No rule to make target 'build/1ghz/pnr/post_route.spef'``). A dry run of ``make -j 2 signoff``
+  on an empty build folder shows that error before the rule and none after it.
+
+The project's own checks passed on all four final layouts: the floorplan and scan check with the
+final chain file (0 failures) and, on the bases, a spoiled chain file (rejected), the scan flush of all 8 chains
+(0 failures), the four-state reset simulation of the RTL and of each netlist (13 control ports, 0
+unknown), the SLVT share (12.3% and 12.5% at 900 MHz, 15.6% and 15.7% at 1.0 GHz), the clock report
+of both bases (0 failures), and the revisions' unchanged-macro check with its spoiled case. The verdicts::
+
+   SIGNOFF PASS langur_d2h_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS langur_d2h_1ghz_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS langur_d2h: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS langur_d2h_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Each record check passed 17 of 17 items against ``runs/signoff.csv``. Every final DEF equals its
+recorded hash by SHA-256: the 900 MHz ones release 1.1's (signoff-7), the 1.0 GHz ones those of
+signoff-8 and signoff-9. Every figure of each report equals the one in that earlier run's report,
+the 15 recorded in ``runs/signoff.csv`` among them; only the RTL simulation's wall time
+(``rtl_simulation_s``, not recorded) differs. No figure was written again, and since no 1.0 GHz DEF
+changed, the grant-trace regression was not run again (grant-trace-4 and grant-trace-5 stand). The
+hand-off views, the CI and ``make regress`` were not run in this checkout.
+
+Release runs (release-9 to release-12)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is commit 1bf0f27: its code and ``runs/signoff.csv`` are those that signoff-10 ran.
+In a second clean checkout at 1bf0f27, with nothing uncommitted, ``signoff run --release`` ran on
+each configuration with the layouts of signoff-10, each with its own output folder, so that
+signoff-10's reports stayed. The two 900 MHz runs started when signoff-10 was in its last 22
+minutes, the two 1.0 GHz runs when it had ended; all four ran side by side for 30 minutes.
+
+=============  ============================  =======  ==========  ========
+Run            Configuration                 Threads  Start UTC   Minutes
+=============  ============================  =======  ==========  ========
+release-9      ``langur_d2h``                4        06:22:27    57
+release-10     ``langur_d2h_eco``            4        06:22:27    55
+release-11     ``langur_d2h_1ghz``           4        06:47:46    65
+release-12     ``langur_d2h_1ghz_eco``       3        06:47:46    110
+=============  ============================  =======  ==========  ========
+
+The verdict lines, cut after the count of passed checks::
+
+   SIGNOFF PASS langur_d2h: 29 passed
+   SIGNOFF PASS langur_d2h_eco: 30 passed
+   SIGNOFF PASS langur_d2h_1ghz: 29 passed
+   SIGNOFF PASS langur_d2h_1ghz_eco: 30 passed
+
+The reports of release-9 and release-10 were read: release mode on, no check left unrun, record 17
+of 17, and on the revision the frozen check 8 of 8. Of release-11 and release-12 the verdict lines
+were read. The runs' folders were not kept: the machine they ran on was replaced before this record
+was written, so their reports can no longer be read again; a new ``make signoff`` at 1bf0f27
+followed by the same four commands remakes them.
+
+How the 1.0 GHz grade closed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds a 1.0 GHz speed grade of both revisions, made from the frozen RTL and the ``eco/``
+patch, and keeps the 900 MHz grade as released: from a clean checkout of a7748e8 with an empty build
+folder, ``make gds eco-gds`` rebuilt both 900 MHz layouts in 13 minutes, and both final DEFs equal
+release 1.1's (rebuild-4). The 1.0 GHz abstract has release 1.1's pins, pin order, pin shapes and
+outline (``make GRADE=1ghz handoff-compare`` on the views of handoff-6). The runs are in
+``speed_grade.rst``.
+
+- Release 1.1's layout timed at 1.0 ns with its own parasitics (starting-1) kept +36.4 ps, and only
+  the override stage fell short of its 80 ps: 201 endpoints, worst 36.4 ps. Its worst paths start at
+  the cache port's response register, not at a loop register, and the loop's cells on them were
+  already SLVT, so the SLVT estimate left the worst path where it was.
+- The grade is synthesized at 1.0 ns, the loop's cells go to SLVT after placement, and the repairs
+  before and after the tree time the override stage with a 110 ps reserve, which the stage is then
+  judged against at 80 ps. The arbiter keeps 4 sites of padding. A placement group for the arbiter,
+  the head stages' output registers and the grant register cost the stage 26 to 33 ps at placement
+  and was dropped. No clock is scheduled for the stage.
+- The revision's carried logic is synthesized against arrivals measured on the routed base, and its
+  new cells start inside the base's arbiter region. The 900 MHz revision keeps its fixed arrivals and
+  placement, as signed off.
+- Chains by gate and leaf, macro clocks by query, one delay cell an input and the post-route hold
+  repair to 6 ps at FF are reused unchanged. The tree gave the queue macros leads of 20 to 55 ps at
+  FF against needs of 31 to 45 ps; the macro inputs keep 647 hold cells.
+- Each 1.0 GHz revision was first signed off on its own: the base with ``signoff run --record`` in a
+  clean checkout of 72eaaf1 (signoff-8, 28 checks passed), after that checkout's ``make`` stopped at
+  the revision's floorplan check, which 4dc7ea2 fixed; the revision with ``make GRADE=1ghz signoff``
+  limited to its configuration in a clean checkout of 4dc7ea2 (signoff-9, 29 checks passed), which
+  rebuilt both revisions and ran the project's own checks on both.
+- CI adds the 1.0 GHz base and passes in 9 minutes 15 seconds on a clean checkout of 96f5acd (ci-4;
+  10 minutes 51 seconds at 72eaaf1 beside a layout run, ci-3).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit c85c3a3, the code of 27f4f94 with the figures of signoff-7 recorded in
+``runs/signoff.csv``; later commits of that release add only documents, run records and the abstract
+comparison of the hand-off (``scripts/lef_pins_compare.py``). It keeps the RTL (51af1fd for the base,
+the ``eco/`` patch for the revision), the testbench, the outline, the pins and their order, the macro
+placement and orientation, the power grid and the 8 scan ports of release 1.0.1, and recovers the
+base's hold-repair area (``hold_repair.rst``):
+
+- The chains are stitched again after the clock tree, gate by gate and leaf by leaf, with the
+  arbiter's ungated leaves shared out over the core chains, and each stitch keeps its own chain
+  file. The floorplan and scan check reads the final layout with the final chain file.
+- Each macro's clock is taken, by timing query, from the tree net that puts it ahead of the
+  registers that write it, as far as every path into it keeps 110 ps at SS.
+- Each input short of hold gets one delay cell of the size it needs.
+- Hold repair aims 6 ps above zero before routing and again on the extracted routed base, and pads
+  no endpoint that already meets the margin.
+- The revision is made again on the new routed base: each new flop on a shortest chain beside a flop
+  of its own leaf, its own hold pass with base cells locked, and a moved-cells limit of 2% of the
+  new base.
+- CI runs its parts side by side (ci-1, ci-2).
+
+A whole ``make signoff`` from a clean checkout of 27f4f94 with an empty build folder (signoff-7, 103
+minutes) rebuilt both revisions to GDS, ran the project's own checks on both, and gave SIGNOFF PASS on
+the base (28 checks passed) and on the revision (29). It ran with ``--record``, so its record check
+wrote the figures to ``runs/signoff.csv`` instead of comparing them. In the same checkout the
+grant-trace regression passed on both final netlists (grant-trace-4, 352 of 352 runs), the hand-off
+views of both revisions were built and checked (handoff-5), and ``signoff run --release`` passed on
+both configurations at c85c3a3: release-7 (base, 29 checks, record 17 of 17) and release-8 (revision,
+30 checks, record 17 of 17). CI passed on a clean checkout of 27f4f94 in 6 minutes 12 seconds, beside
+signoff-7 (ci-2).
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit 23b498d. It carries the layouts, constraints, RTL and ECO scripts of release
+1.0 unchanged; since 52bfb69 only the testbench, the grant-trace regression, the run records and the
+recorded power of ``runs/signoff.csv`` (renewed in record-1 after the workload's stimulus changed)
+have changed. The testbench's drain now ends on progress, each random value is drawn in a statement of
+its own, and the bench's engines wait for a free tag, which cleared the 49 failed runs of
+grant-trace-1.
+
+From a clean checkout of 23b498d with an empty build folder, one whole ``make signoff`` (signoff-6)
+gave SIGNOFF PASS on both revisions (29 and 30 checks passed), and the project's own checks passed on
+both (floorplan, scan flush of all 8 chains, four-state reset simulation with 0 unknown, SLVT 2.4% and
+2.6%). Both final DEFs equal those of signoff-5. In the same checkout the grant-trace regression passed
+(grant-trace-3, 352 of 352 runs), and ``signoff run --release`` passed on both configurations
+(release-5, release-6). CI passed on a clean checkout of 23b498d in 26 minutes. A clean checkout of
+23b498d with an empty build folder later rebuilt both layouts (``make gds eco-gds``, rebuild-2, 9
+minutes) to the same DEFs.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 52bfb69. A clean checkout of 818690b gave SIGNOFF PASS on both revisions in one
+whole ``make signoff`` (signoff-5, 29 and 30 checks passed). The same checkout, advanced to 52bfb69
+with a clean working tree, then passed ``signoff run --release`` on the layouts of that run (release-3,
+release-4), with figures within 2% of the record; ``signoff/pending`` was empty. Besides documents,
+52bfb69 adds only the revision level's unit bench and its make rules, which sign-off does not read.
+The earlier release runs release-1 and release-2 (commit 08c5c7e) judged layouts with the same DEFs
+(``eco.rst``). A clean checkout of 52bfb69 with an empty build folder later rebuilt both layouts
+(``make gds eco-gds``, rebuild-1, 9 minutes) to the DEFs of signoff-5 and signoff-6.
