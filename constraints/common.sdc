@@ -34,8 +34,9 @@ set_load 10 [all_outputs]
 
 # RESETS
 # rst_core_n and rst_axil_n are asynchronous at the pins and reach only the first stage of their own
-# synchronizer. Their wire is bounded to one core period.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_core_n rst_axil_n}]
+# synchronizer. Their wire is bounded to one core period of the grade, which the mode's file sets as
+# core_period_ps before it reads this one.
+set_max_delay $core_period_ps -ignore_clock_latency -from [get_ports {rst_core_n rst_axil_n}]
 # No hold check from the raw resets, because the synchronizer takes an edge in either cycle
 set_false_path -hold -from [get_ports {rst_core_n rst_axil_n}]
 

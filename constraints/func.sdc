@@ -1,5 +1,6 @@
 # CLOCKS
-create_clock -name clk_core -period 1111 [get_ports clk_core]
+set core_period_ps 1111
+create_clock -name clk_core -period $core_period_ps [get_ports clk_core]
 
 # clk_axil is clk_core divided by two outside the block, so the crossings are timed as synchronous
 create_generated_clock -name clk_axil -source [get_ports clk_core] -divide_by 2 [get_ports clk_axil]

@@ -1,5 +1,7 @@
 # CLOCKS
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+# The shared constraints bound the raw reset wire to this period too.
+set core_period_ps 1000
+create_clock -name clk_core -period $core_period_ps [get_ports clk_core]
 
 # clk_axil is clk_core divided by two outside the block, so the crossings are timed as synchronous
 create_generated_clock -name clk_axil -source [get_ports clk_core] -divide_by 2 [get_ports clk_axil]
@@ -9,11 +11,6 @@ create_generated_clock -name clk_axil -source [get_ports clk_core] -divide_by 2 
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] .. common.sdc]
-
-# RESETS
-# The raw reset wire is bounded to one core period of this grade, which replaces the 1111 ps bound
-# of the shared constraints on the same ports.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_axil_n}]
 
 set core [at_mean_arrival clk_core]
 set axil [at_mean_arrival clk_axil]
