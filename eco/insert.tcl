@@ -5,6 +5,10 @@ source [file join [file dirname [info script]] settings.tcl]
 # Read as signed off, with both corners, and stripped of its fillers so that the new cells find room.
 set ::clock_tree_built 1
 open_stage_corners final $base_dir
+if {$spare_cells} {
+  file mkdir $pnr_dir
+  file copy -force $base_dir/spare_cells.txt $spare_list
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set base_instances [llength [$block getInsts]]
@@ -451,6 +455,7 @@ puts [format "eco: hold after repair: %.1f ps slow, %.1f ps fast, %d cells" \
 read_sdc $sdc_file
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
+protect_spares
 set new_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $base_names [$inst getName]]} {

@@ -126,21 +126,43 @@ proc read_file {path} {
 # check_setup also lists endpoints that only a set_max_delay bounds (the reset synchronizers' first
 # stages), although the timer times them; an endpoint counts as unconstrained only when no timed
 # path reaches it.
+# Pins of listed spares, whose clock is tied, are left out of the unclocked registers and the
+# unconstrained endpoints.
 proc check_constraints {report} {
   file mkdir [file dirname $report]
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
+  set spare_names [lmap inst [dict keys [spare_instances]] {$inst getName}]
   set findings 0
   set section ""
+  set unclocked 0
   foreach line [split [read_file $report] "\n"] {
     if {[string match Warning* $line]} {
-      set section [expr {[string match "*unconstrained endpoints*" $line] ? "endpoints" : "other"}]
-      if {$section eq "other"} {
+      if {[string match "*unconstrained endpoints*" $line]} {
+        set section endpoints
+      } elseif {[string match "*unclocked register*" $line]} {
+        set section unclocked
+        if {![regexp {There (?:are|is) (\d+) unclocked} $line -> unclocked]} {
+          error "unread line in $report: $line"
+        }
+      } else {
+        set section other
         incr findings
       }
       continue
     }
     set name [string trim $line]
-    if {$section ne "endpoints" || $name eq ""} {
+    if {$section eq "other" || $name eq ""} {
+      continue
+    }
+    if {$section eq "unclocked"} {
+      incr unclocked -1
+    }
+    if {[file dirname $name] in $spare_names} {
+      continue
+    }
+    if {$section eq "unclocked"} {
+      puts "unclocked register pin: $name"
+      incr findings
       continue
     }
     set endpoint [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
@@ -151,6 +173,9 @@ proc check_constraints {report} {
       puts "unconstrained endpoint: $name"
       incr findings
     }
+  }
+  if {$unclocked != 0} {
+    error "the unclocked registers in $report are not all listed"
   }
   if {$findings > 0} {
     error "constraints leave $findings gaps, see $report"
@@ -318,13 +343,71 @@ proc clock_arrival {pin corner} {
   return $late
 }
 
+# SPARE CELLS
+# The spares in the list, each with its tie net. A listed cell that is missing, has an input off
+# its tie net or an output with a load stops the flow, so that a used spare cannot hide in the list.
+proc spare_instances {} {
+  global spare_cells spare_list
+  set spares {}
+  if {!$spare_cells || ![file exists $spare_list]} {
+    return $spares
+  }
+  set block [ord::get_db_block]
+  set ties {}
+  foreach line [split [read_file $spare_list] "\n"] {
+    switch -- [lindex $line 0] {
+      cluster {
+        dict set ties [lindex $line 1] [lindex $line 5]
+      }
+      spare {
+        lassign $line - name master cluster
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+          error "spare $name ($master) in $spare_list is not in the design"
+        }
+        set tie [dict get $ties $cluster]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+          }
+          set net [$iterm getNet]
+          set pin [[$iterm getMTerm] getName]
+          if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne $tie)} {
+            error "spare $name has pin $pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not on $tie"
+          }
+          if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            error "spare $name drives [$net getName]"
+          }
+        }
+        dict set spares $inst $tie
+      }
+    }
+  }
+  return $spares
+}
+
+# Gates and tie cells of the list stay as they are through every repair. The flops are left free,
+# since the tree builder stops on a flop that it may not touch.
+proc protect_spares {} {
+  set block [ord::get_db_block]
+  dict for {inst tie} [spare_instances] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+    set net [$block findNet $tie]
+    $net setDoNotTouch 1
+    [[driver_of $net] getInst] setDoNotTouch 1
+  }
+}
+
 # SCAN CHAINS
 # Every scan flop by the clock of its chains. A register that is no scan flop, or a scan flop
-# without a scan clock, stops the flow.
+# without a scan clock, stops the flow. Spare flops have their clock tied and join no chain.
 proc scan_domains {} {
   global scan_chains
   set block [ord::get_db_block]
   set domain {}
+  set spares [spare_instances]
   foreach clock [dict keys $scan_chains] {
     foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered] {
       set inst [$block findInst [get_full_name $cell]]
@@ -339,6 +422,9 @@ proc scan_domains {} {
   }
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[dict exists $spares $inst]} {
+      continue
+    }
     if {[string match SDFH* $master] && ![dict exists $domain $inst]} {
       error "scan flop [$inst getName] has no scan clock"
     }

@@ -1,6 +1,9 @@
 # The base leaves 300 cells of SLVT to the revision, 25% less 300 of about 61,000 cells
 BASE_SLVT_LIMIT = 24.5
 
+# Spare-cell clusters go in after global placement, and their list goes with the layout
+SPARE_CELLS = 1
+
 # The 900 MHz grade's floorplan gives this grade its pins, so that both keep one abstract
 PIN_SOURCE = build/pnr/floorplan.def
 

@@ -26,6 +26,7 @@ set_false_path -from [get_ports $scan_enable]
 repair_timing -hold -hold_margin $routed_hold_margin -max_utilization $max_utilization {*}$hold_repair_options
 unset_clock_uncertainty -setup $loop_pins
 unset_dont_touch [get_cells *]
+protect_spares
 read_sdc $sdc_file
 
 # LEGALIZATION

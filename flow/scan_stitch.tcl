@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage place
+open_stage [expr {$spare_cells ? "spares" : "place"}]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

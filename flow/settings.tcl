@@ -70,6 +70,10 @@ set arbiter_cells {u_arbiter*}         ;# grant arbiter, held below the average 
 set arbiter_padding 3                  ;# sites on each side of every arbiter cell
 set loop_slvt_slack {}                 ;# ps below which the loop's cells go to SLVT, none here
 
+# SPARE CELLS
+set spare_cells 0                      ;# clusters inserted after global placement, none here
+set spare_list $pnr_dir/spare_cells.txt
+
 # SCAN
 set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_chains {clk_core {0 1 2 3 4 5 6} clk_axil {7}}

@@ -18,6 +18,18 @@ set arbiter_padding 4
 set loop_slvt_slack 100
 set loop_slvt_limit 20                 ;# percent of the cells, below the base's 24.5
 
+# SPARE CELLS
+# A metal-only change maps onto these. The grid's pitch keeps every row within about 15 um of a
+# cluster, and a cluster stays this far from a macro's halo.
+set spare_cells 1
+set spare_pitch 20.0
+set spare_reach 2.0
+set spare_gates {
+  nand2 NAND2x1 nand2 NAND2x1 nor2 NOR2x1 nor2 NOR2x1 inv INVx1 inv INVx1 and2 AND2x2 or2 OR2x2
+  aoi21 AOI21x1 oai21 OAI21x1 xor2 XOR2x1 buf BUFx2 delay HB1xp67
+}
+set spare_tie TIELOx1
+
 # REPAIR
 # Paths outside the override stage keep 10 ps at SS for the revision's rerouted nets.
 set setup_margin 10
@@ -28,10 +40,11 @@ set macro_setup_floor 80               ;# ps at SS on every macro input, the ove
 # OVERRIDE STAGE RESERVE
 # The repairs stop at their target, so with the 80 ps reserve as the target many of the stage's
 # paths ended within a few ps of it, and the revision's new logic, on any of them, took 91 cells of
-# setup repair (335 added in all). The repairs therefore aim at the 900 MHz grade's 110 ps, while
-# the stage is judged against 80.
-set loop_reserve 80                    ;# the revision's measured 70.6 ps and the cells it moves
-set loop_uncertainty 143               ;# ps, 33 with the 110 ps that the repairs aim at
+# setup repair (335 added in all). On release 1.2's base the revision used up to 85.0 ps, and spare
+# clusters now take sites in the arbiter's region, so the stage is judged at 110 ps. Aimed at 110,
+# the spare base kept 109.5 ps after routing, so the repairs aim 5 ps higher.
+set loop_reserve 110                   ;# the revision's measured 85.0 ps and the sites the spares take
+set loop_uncertainty 148               ;# ps, 33 with the 115 ps that the repairs aim at
 # Repair before the tree sizes every cell for slack and area and would take back the loop's SLVT
 # cells, so it sees the reserve too.
-set place_loop_uncertainty 143
+set place_loop_uncertainty 148

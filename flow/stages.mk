@@ -18,9 +18,10 @@ PNR_INPUT_floorplan := $(PNR_NETLIST) $(PIN_SOURCE)
 PNR_INPUT_pdn := $(PNR_DIR)/floorplan.odb
 PNR_INPUT_scan_swap := $(PNR_DIR)/pdn.odb
 PNR_INPUT_place := $(PNR_DIR)/scan_swap.odb
-PNR_INPUT_scan_stitch := $(PNR_DIR)/place.odb
+PNR_INPUT_spares := $(PNR_DIR)/place.odb
+PNR_INPUT_scan_stitch := $(PNR_DIR)/$(if $(SPARE_CELLS),spares,place).odb
 PNR_INPUT_detail_place := $(PNR_DIR)/scan_stitch.odb
-PNR_STAGES := floorplan pdn scan_swap place scan_stitch detail_place
+PNR_STAGES := floorplan pdn scan_swap place $(if $(SPARE_CELLS),spares) scan_stitch detail_place
 
 define pnr_rules
 $(BUILD)/stamps/pnr_$(1): flow/$(1).tcl $(PNR_COMMON) $(PNR_INPUT_$(1)) FORCE
@@ -31,13 +32,18 @@ $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def $(PNR_DIR)/$(1).v &: $(BUILD)/stamps/pnr
 endef
 $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_rules,$(stage))))
 
-.PHONY: floorplan pdn scan-swap place scan-stitch detail-place layout-picture check-floorplan check-floorplan-final \
+ifneq ($(SPARE_CELLS),)
+$(PNR_DIR)/spare_cells.txt: $(PNR_DIR)/spares.odb ;
+endif
+
+.PHONY: floorplan pdn scan-swap place spares scan-stitch detail-place layout-picture check-floorplan check-floorplan-final \
   check-floorplan-cases layout-ci
 floorplan: $(PNR_DIR)/floorplan.odb
 pdn: $(PNR_DIR)/pdn.odb
 scan-swap: $(PNR_DIR)/scan_swap.odb
 place: $(PNR_DIR)/place.odb
 scan-stitch: $(PNR_DIR)/scan_stitch.odb
+spares: $(PNR_DIR)/spares.odb
 detail-place: $(PNR_DIR)/detail_place.odb
 
 # PICTURE
@@ -56,8 +62,8 @@ CHECK_STAGE_CHAINS = $(PNR_DIR)/$(if $(filter detail_place,$(CHECK_STAGE)),scan_
 
 check-floorplan: $(PNR_DIR)/$(CHECK_STAGE).def scripts/check_floorplan.tcl
 	@mkdir -p $(PNR_DIR)/logs
-	@PNR_DIR=$(PNR_DIR) CHECK_DEF=$(PNR_DIR)/$(CHECK_STAGE).def CHECK_CHAINS=$(CHECK_STAGE_CHAINS) $(OPENROAD) \
-	  -no_init -exit scripts/check_floorplan.tcl > $(PNR_DIR)/logs/check_floorplan_$(CHECK_STAGE).log 2>&1; status=$$?; \
+	@PNR_DIR=$(PNR_DIR) CHECK_DEF=$(PNR_DIR)/$(CHECK_STAGE).def CHECK_CHAINS=$(CHECK_STAGE_CHAINS) CHECK_SPARES=$(CHECK_SPARES) \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(PNR_DIR)/logs/check_floorplan_$(CHECK_STAGE).log 2>&1; status=$$?; \
 	  grep -E "^(pass|FAIL|floorplan check)" $(PNR_DIR)/logs/check_floorplan_$(CHECK_STAGE).log; \
 	  grep -q "^floorplan check: 0 failures" $(PNR_DIR)/logs/check_floorplan_$(CHECK_STAGE).log && [ $$status -eq 0 ]
 
@@ -69,19 +75,22 @@ check-floorplan-final: $(PNR_DIR)/final.def $(PNR_DIR)/scan_chains.txt scripts/c
 	@awk '$$1 == "chain" && $$2 == 4 { $$4 = $$4 + 1 } { print }' $(PNR_DIR)/scan_chains.txt \
 	  > $(CASES_DIR)/scan_chains_spoiled.txt
 	@if PNR_DIR=$(PNR_DIR) CHECK_DEF=$(PNR_DIR)/final.def CHECK_CHAINS=$(CASES_DIR)/scan_chains_spoiled.txt \
-	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CASES_DIR)/floorplan_spoiled_chains.log 2>&1; then \
+	  CHECK_SPARES=$(CHECK_SPARES) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(CASES_DIR)/floorplan_spoiled_chains.log 2>&1; then \
 	  echo "floorplan check passed a spoiled chain file"; exit 1; fi
 	@grep -q "^FAIL scan: chain 4 .*records" $(CASES_DIR)/floorplan_spoiled_chains.log || \
 	  { echo "floorplan check failed without the chain 4 record, see $(CASES_DIR)/floorplan_spoiled_chains.log"; exit 1; }
 	@echo "spoiled chain file: $$(grep -m1 '^FAIL scan: chain 4' $(CASES_DIR)/floorplan_spoiled_chains.log)"
 
+# The spares cases run only on a layout with spare cells.
+FLOORPLAN_CASES = $(filter-out $(if $(CHECK_SPARES),,tests/cases/floorplan_spares_%),$(sort $(wildcard tests/cases/floorplan_*.tcl)))
+
 check-floorplan-cases: $(PNR_DIR)/$(CHECK_STAGE).def scripts/check_floorplan.tcl
 	@mkdir -p $(PNR_DIR)/logs
-	@for case in tests/cases/floorplan_*.tcl; do \
+	@for case in $(FLOORPLAN_CASES); do \
 	  name=$$(basename $$case .tcl); check=$$(echo $$name | cut -d_ -f2); \
 	  log=$(PNR_DIR)/logs/case_$$name.log; \
 	  if PNR_DIR=$(PNR_DIR) CHECK_DEF=$(PNR_DIR)/$(CHECK_STAGE).def CHECK_CHAINS=$(CHECK_STAGE_CHAINS) CHECK_CASE=$$case \
-	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    CHECK_SPARES=$(CHECK_SPARES) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
 	    echo "$$case: the check passed a spoiled design"; exit 1; \
 	  fi; \
 	  grep -q "^FAIL $$check:" $$log || { echo "$$case: no failure of $$check, see $$log"; exit 1; }; \
