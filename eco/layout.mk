@@ -93,14 +93,16 @@ eco-gds: $(ECO_PNR_DIR)/final.gds
 # final netlist with its own chain file, and macros, pins, outline and power grid as in the base,
 # with a spoiled copy that must fail
 # The floorplan check runs on its own here, since a sub-make with another PNR_DIR would take the
-# revision's layout for the base.
+# revision's layout for the base. A revision on a base with spare cells is held to its own copy of
+# their list, which leaves out the spares that it used.
+ECO_CHECK_SPARES = $(if $(SPARE_CELLS),$(ECO_PNR_DIR)/spare_cells.txt)
 eco-checks: $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v $(ECO_PNR_DIR)/scan_chains.txt scripts/check_floorplan.tcl
-	@PNR_DIR=$(ECO_PNR_DIR) CHECK_DEF=$(ECO_PNR_DIR)/final.def $(OPENROAD) -no_init -exit \
+	@PNR_DIR=$(ECO_PNR_DIR) CHECK_DEF=$(ECO_PNR_DIR)/final.def CHECK_SPARES=$(ECO_CHECK_SPARES) $(OPENROAD) -no_init -exit \
 	  scripts/check_floorplan.tcl > $(ECO_PNR_DIR)/logs/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E "^(pass|FAIL|floorplan check)" $(ECO_PNR_DIR)/logs/check_floorplan.log; \
 	  grep -q "^floorplan check: 0 failures" $(ECO_PNR_DIR)/logs/check_floorplan.log && [ $$status -eq 0 ]
 	$(MAKE) check-scan check-reset-netlist check-slvt CHECK_NETLIST=$(ECO_PNR_DIR)/final.v \
-	  CHECK_CHAINS=$(ECO_PNR_DIR)/scan_chains.txt
+	  CHECK_CHAINS=$(ECO_PNR_DIR)/scan_chains.txt CHECK_SPARES=$(ECO_CHECK_SPARES)
 	python3 eco/check_unchanged.py $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def
 	@python3 tests/cases/eco_macro_moved.py $(ECO_PNR_DIR)/final.def $(CASES_DIR)/eco_macro_moved
 	$(call expect_failure,eco_macro_moved,python3 eco/check_unchanged.py $(PNR_DIR)/final.def \

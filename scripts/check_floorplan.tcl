@@ -51,6 +51,27 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
+# A layout with spare cells gives their list, and a case may spoil it.
+set spare_file [setting_from_env CHECK_SPARES ""]
+set spare_clusters {}
+set spare_listed {}
+if {$spare_file ne "" && [file exists $spare_file]} {
+  foreach line [split [read_file $spare_file] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[llength $words] == 0 || [string match #* [lindex $words 0]]} {
+      continue
+    }
+    lassign $words kind name
+    if {$kind eq "cluster" && [llength $words] == 6} {
+      dict set spare_clusters $name [lrange $words 4 5]
+    } elseif {$kind eq "spare" && [llength $words] == 4 && ![dict exists $spare_listed $name]} {
+      dict set spare_listed $name [lrange $words 2 3]
+    } else {
+      fail spares "cannot read '$line' in $spare_file, or the spare is listed twice"
+    }
+  }
+}
+
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
   puts "case: $::env(CHECK_CASE)"
   source $::env(CHECK_CASE)
@@ -340,6 +361,83 @@ if {$failures == $pin_failures} {
   pass pins "engines 0-7 west and 8-15 south in engine order, cache port east, the rest north"
 }
 
+# SPARE CELLS
+proc find_instance {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+proc net_name {net} {
+  return [expr {$net eq "NULL" ? "no net" : [string map {\\ {}} [$net getName]]}]
+}
+
+set spare_insts {}
+if {$spare_file ne ""} {
+  set spare_failures $failures
+  if {![file exists $spare_file]} {
+    fail spares "list $spare_file not found"
+  }
+  dict for {cluster tie} $spare_clusters {
+    lassign $tie tie_name tie_net
+    set inst [find_instance $tie_name]
+    if {$inst eq "NULL"} {
+      fail spares "tie cell $tie_name of cluster $cluster is not in the design"
+      continue
+    }
+    set drivers {}
+    set net [$block findNet $tie_net]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers [$iterm getInst]
+        }
+      }
+    }
+    if {$inst ni $drivers} {
+      fail spares "tie cell $tie_name of cluster $cluster does not drive $tie_net"
+    } elseif {[llength $drivers] > 1} {
+      fail spares "tie net $tie_net of cluster $cluster has [llength $drivers] drivers"
+    }
+  }
+  dict for {name spare} $spare_listed {
+    lassign $spare master cluster
+    set inst [find_instance $name]
+    if {$inst eq "NULL"} {
+      fail spares "$name is not in the design"
+      continue
+    }
+    dict set spare_insts $inst $name
+    if {[[$inst getMaster] getName] ne $master} {
+      fail spares "$name is a [[$inst getMaster] getName], where the list gives $master"
+    }
+    if {![dict exists $spare_clusters $cluster]} {
+      fail spares "$name is in cluster $cluster, which the list does not give"
+      continue
+    }
+    set tie_net [lindex [dict get $spare_clusters $cluster] 1]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && [net_name $net] ne $tie_net} {
+        fail spares "$name: pin $pin is on [net_name $net], not on its tie net $tie_net"
+      }
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        fail spares "$name: output $pin drives [net_name $net]"
+      }
+    }
+  }
+  if {$failures == $spare_failures} {
+    pass spares "[dict size $spare_listed] spares in [dict size $spare_clusters] clusters, inputs on their tie nets, outputs open"
+  }
+}
+
 # SCAN CHAINS
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -515,7 +613,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [string match ICG* [$master getName]]} {
     continue
   }
-  if {[$inst findITerm CLK] ne "NULL" && ![dict exists $on_chain $inst]} {
+  if {[$inst findITerm CLK] ne "NULL" && ![dict exists $on_chain $inst] && ![dict exists $spare_insts $inst]} {
     incr missing
     if {$missing <= 5} {
       fail scan "register [$inst getName] ([$master getName]) is on no chain"
@@ -524,6 +622,11 @@ foreach inst [$block getInsts] {
 }
 if {$missing > 5} {
   fail scan "[expr {$missing - 5}] more registers on no chain"
+}
+dict for {inst name} $spare_insts {
+  if {[dict exists $on_chain $inst]} {
+    fail scan "listed spare $name is on chain [dict get $on_chain $inst]"
+  }
 }
 if {$failures == $scan_failures} {
   pass scan "[dict size $on_chain] flops on 8 chains, lengths $lengths"

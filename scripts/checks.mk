@@ -5,6 +5,11 @@ CHECK_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 SLVT_LIMIT ?= 25
 CHECK_ENV = SIM=$(SIM)
 
+# A grade with spare cells checks its layouts against their list. The scan flush and the reset check
+# then hold the netlist to it, and the scan flush leaves the listed flops out of the chains.
+CHECK_SPARES ?= $(if $(SPARE_CELLS),$(PNR_DIR)/spare_cells.txt)
+SPARE_OPTION = $(if $(CHECK_SPARES),--spares $(CHECK_SPARES))
+
 # Each netlist's runs have a folder named after its path, and each grade's RTL run one in the grade's
 # folder, so that the grades' checks can run side by side.
 CHECK_NAME = $(subst /,-,$(basename $(CHECK_NETLIST)))
@@ -12,7 +17,7 @@ CHECK_NAME = $(subst /,-,$(basename $(CHECK_NETLIST)))
 .PHONY: check-scan check-reset check-reset-rtl check-reset-netlist check-slvt check-cases
 
 check-scan:
-	$(CHECK_ENV) scripts/scan_flush $(CHECK_NETLIST) $(CHECK_CHAINS) --work build/checks/scan/$(CHECK_NAME)
+	$(CHECK_ENV) scripts/scan_flush $(CHECK_NETLIST) $(CHECK_CHAINS) --work build/checks/scan/$(CHECK_NAME) $(SPARE_OPTION)
 
 check-reset: check-reset-rtl check-reset-netlist
 
@@ -20,7 +25,7 @@ check-reset-rtl:
 	$(CHECK_ENV) scripts/reset_check --rtl $(RTL) --work $(BUILD)/checks/reset/rtl
 
 check-reset-netlist:
-	$(CHECK_ENV) scripts/reset_check --netlist $(CHECK_NETLIST) --work build/checks/reset/$(CHECK_NAME)
+	$(CHECK_ENV) scripts/reset_check --netlist $(CHECK_NETLIST) --work build/checks/reset/$(CHECK_NAME) $(SPARE_OPTION)
 
 check-slvt:
 	scripts/slvt_share $(CHECK_NETLIST) --limit $(SLVT_LIMIT)
@@ -58,22 +63,39 @@ endef
 check-cases:
 	@python3 tests/cases/scan_chain_cut.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(CASES_DIR)/scan_chain_cut
 	$(call expect_failure,scan_chain_cut,scripts/scan_flush $(CASES_DIR)/scan_chain_cut/netlist.v \
-	  $(CHECK_CHAINS) --work $(CASES_DIR)/scan_chain_cut/run,^FAIL chain 3 .*does not shift)
+	  $(CHECK_CHAINS) --work $(CASES_DIR)/scan_chain_cut/run $(SPARE_OPTION),^FAIL chain 3 .*does not shift)
 	@python3 tests/cases/scan_flop_bypassed.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(CASES_DIR)/scan_flop_bypassed
 	$(call expect_failure,scan_flop_bypassed,scripts/scan_flush $(CASES_DIR)/scan_flop_bypassed/netlist.v \
-	  $(CHECK_CHAINS) --work $(CASES_DIR)/scan_flop_bypassed/run,^FAIL chain 1 .*shows length)
+	  $(CHECK_CHAINS) --work $(CASES_DIR)/scan_flop_bypassed/run $(SPARE_OPTION),^FAIL chain 1 .*shows length)
 	@python3 tests/cases/scan_flops_swapped.py $(CHECK_CHAINS) $(CASES_DIR)/scan_flops_swapped
 	$(call expect_failure,scan_flops_swapped,scripts/scan_flush $(CHECK_NETLIST) \
-	  $(CASES_DIR)/scan_flops_swapped/scan_chains.txt --work $(CASES_DIR)/scan_flops_swapped/run,^FAIL chain 5 .*not at their recorded positions)
+	  $(CASES_DIR)/scan_flops_swapped/scan_chains.txt --work $(CASES_DIR)/scan_flops_swapped/run $(SPARE_OPTION),^FAIL chain 5 .*not at their recorded positions)
 	@python3 tests/cases/reset_rvalid_unreset_rtl.py . $(CASES_DIR)/reset_rvalid_unreset_rtl
 	$(call expect_failure,reset_rvalid_unreset_rtl,scripts/reset_check \
 	  --rtl $(addprefix $(CASES_DIR)/reset_rvalid_unreset_rtl/,$(RTL)) --work $(CASES_DIR)/reset_rvalid_unreset_rtl/run,axil_rvalid is unknown)
 	@python3 tests/cases/reset_rvalid_unreset_netlist.py $(CHECK_NETLIST) $(CASES_DIR)/reset_rvalid_unreset_netlist
 	$(call expect_failure,reset_rvalid_unreset_netlist,scripts/reset_check \
-	  --netlist $(CASES_DIR)/reset_rvalid_unreset_netlist/netlist.v --work $(CASES_DIR)/reset_rvalid_unreset_netlist/run,axil_rvalid is unknown)
+	  --netlist $(CASES_DIR)/reset_rvalid_unreset_netlist/netlist.v --work $(CASES_DIR)/reset_rvalid_unreset_netlist/run $(SPARE_OPTION),axil_rvalid is unknown)
 	@python3 tests/cases/slvt_cells_swapped.py $(CHECK_NETLIST) $(CASES_DIR)/slvt_cells_swapped
 	$(call expect_failure,slvt_cells_swapped,scripts/slvt_share $(CASES_DIR)/slvt_cells_swapped/netlist.v,FAIL: SLVT share)
 	$(call expect_failure,slvt_limit,scripts/slvt_share $(CHECK_NETLIST) --limit 0.5,FAIL: SLVT share)
+
+# A layout with spare cells also gets a functional flop added to its list, and a listed spare flop
+# clocked from a leaf in a copy of its netlist.
+check-cases: $(if $(CHECK_SPARES),check-spare-cases)
+
+.PHONY: check-spare-cases
+check-spare-cases:
+	@python3 tests/cases/spare_functional_flop.py $(CHECK_NETLIST) $(CHECK_SPARES) $(CHECK_CHAINS) \
+	  $(CASES_DIR)/spare_functional_flop
+	$(call expect_failure,spare_functional_flop,scripts/scan_flush $(CHECK_NETLIST) $(CHECK_CHAINS) \
+	  --spares $(CASES_DIR)/spare_functional_flop/spare_cells.txt --work $(CASES_DIR)/spare_functional_flop/run,^FAIL spare .*: on chain 2 at position 0)
+	@python3 tests/cases/spare_flop_clocked.py $(CHECK_NETLIST) $(CHECK_SPARES) $(CHECK_CHAINS) \
+	  $(CASES_DIR)/spare_flop_clocked
+	$(call expect_failure,spare_flop_clocked,scripts/scan_flush $(CASES_DIR)/spare_flop_clocked/netlist.v \
+	  $(CHECK_CHAINS) --spares $(CHECK_SPARES) --work $(CASES_DIR)/spare_flop_clocked/run,^FAIL spare .*: pin CLK is on)
+	$(call expect_failure,spare_flop_clocked_reset,scripts/reset_check --netlist $(CASES_DIR)/spare_flop_clocked/netlist.v \
+	  --spares $(CHECK_SPARES) --work $(CASES_DIR)/spare_flop_clocked/reset,^FAIL spare .*: pin CLK is on)
 
 # HOLD CHANGE
 # Per-endpoint hold slack of the base and the revision, each with its own sign-off parasitics, and
