@@ -69,3 +69,8 @@ ECO_CI_CHECKS ?= lock,design,bench
 .PHONY: bench-eco
 bench-eco: eco-rtl eco-tb
 	$(SIGNOFF) run signoff/$(GRADE_NAME)_eco.toml --only $(ECO_CI_CHECKS) --out $(BUILD)/signoff/eco_bench_ci
+
+# The 1.0 GHz grade's merge-off revision
+ifeq ($(GRADE),1ghz)
+include eco/metal.mk
+endif

@@ -1,0 +1,82 @@
+include = "signoff/langur_d2h_1ghz.limits.toml"
+design = "eco/design_metal_1ghz.json"
+patience = 3
+# clk_axil is clk_core divided by two outside the block, with aligned rising edges
+related_clocks = [["clk_core", "clk_axil"]]
+
+# The merge-off revision of the 1.0 GHz grade, made in metal on that grade's spare-cell base. Its reference netlist is
+# the patched RTL synthesized as the base is.
+[files]
+synth = "build/1ghz/metal/synth/langur_d2h.v"
+def = "build/1ghz/metal/pnr/final.def"
+gds = "build/1ghz/metal/pnr/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/1ghz/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/1ghz/shift.sdc"]
+
+# MACROS
+# Power reads copies of the kit's Liberty with the internal and leakage power removed, so that each
+# macro counts exactly the specification's figure under [power]. Timing in the copies is unchanged.
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/kit/fakeregfile_64x64.lib" }
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { typical = "build/kit/fakeregfile_32x46.lib" }
+model = ["macros/fakeregfile_32x46.v"]
+
+# CLOCKS AND CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axil_n"]
+reason = "asynchronous at the pins, each synchronized by two flops in its own domain"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement"
+
+# POWER
+[power]
+mode = "func"
+workload = "test=workload"
+
+# MUTANTS
+# A mutant gate on a macro's clock pin turns the clock into a derived signal that races the data in
+# simulation, so the macro wrappers, and the macro models inside them, are simulated as written.
+[[mutants.keep]]
+module = "sram_queue"
+reason = "a macro wrapper: a mutant on the macro clock pin races the data in simulation"
+
+[[mutants.keep]]
+module = "sram_tags"
+reason = "a macro wrapper: a mutant on the macro clock pin races the data in simulation"
+
+# METAL-ONLY ECO
+# The revision starts from the signed-off spare-cell base and changes only the wiring on M1 to M7.
+[frozen]
+start = "build/1ghz/pnr/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9"]
+except = []
+reason = "the MERGE_OFF flop is a spare flop whose clock pin joins a leaf of the AXI4-Lite write clock gate, and M8 and M9 carry only the power grid"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
