@@ -121,6 +121,7 @@ include eco/eco.mk
 # OWN CHECKS
 # Scan flush through every chain, the four-state reset simulation and the SLVT share
 include scripts/checks.mk
+include scripts/mask.mk
 
 # BENCH AND EARLY SIGN-OFF
 CI_CHECKS ?= lock,design,bench,mutants,coverage
@@ -200,3 +201,6 @@ $(GRADES:%=signoff-%): signoff-%: kit $(PNR_DIR)/floorplan.def
 
 # GRANT-TRACE REGRESSION
 include tb/regress.mk
+ifeq ($(GRADE),1ghz)
+include eco/metal_regress.mk
+endif

@@ -70,8 +70,8 @@ reason = "a macro wrapper: a mutant on the macro clock pin races the data in sim
 start = "build/1ghz/pnr/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9"]
-except = []
-reason = "the MERGE_OFF flop is a spare flop whose clock pin joins a leaf of the AXI4-Lite write clock gate, and M8 and M9 carry only the power grid"
+except = ["spare_69_dff_0"]
+reason = "MERGE_OFF is the spare flop spare_69_dff_0, whose clock pin joins a leaf of the AXI4-Lite write clock gate as every RW field's does, so that leaf gains one sink; M8 and M9 carry only the power grid"
 
 [[goal]]
 figure = "cells_added"
