@@ -497,6 +497,45 @@ global_route -end_incremental -congestion_report_file $pnr_dir/reports/congestio
 puts "eco: wires of $destroyed nets destroyed for rerouting"
 
 estimate_parasitics -global_routing
+
+# GLOBAL-ROUTE REPAIR
+# The placement estimate can miss what the guides show on the new logic's paths. Where the guides
+# show a setup miss, the new cells alone are sized again, legalized with the base locked, and their
+# nets guided anew.
+if {$eco_route_repair && [worst_slack -max] < 0} {
+  puts [format "eco: setup at global route: %.1f ps" [worst_slack -max]]
+  global_route -start_incremental
+  set before_repair [llength [$block getInsts]]
+  set_dont_touch [get_cells *]
+  unset_dont_touch [get_cells [lmap inst [dict keys $new_cells] {$inst getName}]]
+  repair_timing -setup -setup_margin $eco_route_setup_margin -max_utilization $max_utilization -skip_buffering \
+    -few_cells
+  unset_dont_touch [get_cells *]
+  protect_spares
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $base_names [$inst getName]]} {
+      dict set new_cells $inst 1
+    }
+  }
+  lock_base LOCKED
+  detailed_placement
+  lock_base PLACED
+  set rerouted 0
+  foreach inst [dict keys $new_cells] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts [format "eco: setup after global-route repair: %.1f ps, %d cells added, wires of %d nets destroyed" \
+    [worst_slack -max] [expr {[llength [$block getInsts]] - $before_repair}] $rerouted]
+}
 report_stage global_route
 report_corners global_route
 save_stage global_route

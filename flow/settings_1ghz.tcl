@@ -34,6 +34,15 @@ set spare_tie TIELOx1
 # Paths outside the override stage keep 10 ps at SS for the revision's rerouted nets.
 set setup_margin 10
 
+# REVISION REPAIR
+# On the spare base the revision's routed slack came out 28 ps below its estimate, on a new flop
+# whose leaf arrives 43 ps before the snoop address registers, so its repair keeps more in hand.
+set eco_setup_margin 45                ;# ps, over the reserve, while repairing the new logic
+# The guides then showed -34.4 ps on that path, which routing took to -0.6 ps, so the new logic is
+# repaired again at global route.
+set eco_route_repair 1
+set eco_route_setup_margin 15          ;# ps at global route, for what routing changes
+
 # MACRO CLOCK SCHEDULE
 set macro_setup_floor 80               ;# ps at SS on every macro input, the override stage's reserve
 
