@@ -164,3 +164,14 @@ metal-checks: $(METAL_PNR_DIR)/final.def $(METAL_PNR_DIR)/final.v $(METAL_PNR_DI
 
 SIGNOFF_BUILD += metal-tb metal-synth $(METAL_PNR_DIR)/final.gds metal-checks
 SIGNOFF_CONFIGS += signoff/$(GRADE_NAME)_metal.toml
+
+# HAND-OFF VIEWS
+HANDOFF_METAL_DIR ?= $(BUILD)/handoff/metal
+HANDOFF_METAL_SIGNOFF ?= $(SIGNOFF_OUT)_metal/report.json
+
+.PHONY: handoff-metal handoff-check-metal
+handoff-metal:
+	$(MAKE) handoff HANDOFF_SOURCE=$(METAL_PNR_DIR) HANDOFF_DIR=$(HANDOFF_METAL_DIR) HANDOFF_SIGNOFF=$(HANDOFF_METAL_SIGNOFF)
+
+handoff-check-metal:
+	$(MAKE) handoff-check HANDOFF_SOURCE=$(METAL_PNR_DIR) HANDOFF_DIR=$(HANDOFF_METAL_DIR) HANDOFF_SIGNOFF=$(HANDOFF_METAL_SIGNOFF)
