@@ -3,7 +3,7 @@ Langur-D2H design review
 ============================
 
 The plan was reviewed before design work by working concrete cases through it, and the settled micro-architecture was reviewed again in the same way.
-DR-1 to DR-13 come from the first review and RC-1 to RC-6 from the second. DR-14 to DR-18 come from the review of release 1.1, which recovers the base's hold-repair area, and DR-19 to DR-24 from the review of release 1.2, which adds a 1.0 GHz grade.
+DR-1 to DR-13 come from the first review and RC-1 to RC-6 from the second. DR-14 to DR-18 come from the review of release 1.1, which recovers the base's hold-repair area, DR-19 to DR-24 from the review of release 1.2, which adds a 1.0 GHz grade, and DR-25 to DR-30 from the review of release 1.3, which puts spare cells into the 1.0 GHz base and adds a metal-only revision.
 Every fix below is part of the specification.
 
 Covers are testbench runs (``+test=NAME``), the Murphi models in ``formal/`` and flow runs.
@@ -217,3 +217,54 @@ revision on it, and the grade's sign-off runs.
      - minor
      - The target is one grant a cycle at the bench's 1.0 ns, and the frequency is left to timing. Sign-off passes the design file's first clock period, 1.0 ns, to every bench run
      - The bench figure of the grade's sign-off: 1,000 M line requests/s, 5 cycles of latency
+
+
+Release 1.3 review
+==================
+
+Release 1.3 puts spare-cell clusters into the 1.0 GHz base, makes the snoop-priority revision again on
+that base, and adds the merge-off revision (``eco/merge_off.rst``) as a metal-only ECO on it. The
+figures below are from the release's run record, ``runs/spare_base.rst``: the spare base's layouts
+(layout-spare-1 and layout-spare-2), the revisions on it (eco-spare-3 and metal-1) and the grade's
+sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - DR-25
+     - Spare scan flops with their clock tied stop scan domains and stitching, the constraint check reports them as unclocked registers, and the floorplan and scan check and the scan flush fail on flops in no chain
+     - serious
+     - The spare stage writes the list of spare instances. Scan domains and stitching, the constraint check, the floorplan and scan check, the scan flush and the reset check skip exactly the listed cells and stop where a listed pin is on anything but its cluster's tie net or a listed output has a load. A revision that uses a spare takes it off its own copy of the list
+     - CI's flow through placement on the spare base with the floorplan and scan check and its spoiled cases ``floorplan_spares_functional_flop`` and ``floorplan_spares_flop_clocked``; the scan-flush cases ``spare_functional_flop`` and ``spare_flop_clocked`` in ``make GRADE=1ghz check-cases``; the scan flush on every final layout of the grade
+   * - DR-26
+     - An 80 ps share of the override stage is below the revision's measured need (85.0 ps on release 1.2's base), and spare clusters in the arbiter's region take sites that its new cells used
+     - serious
+     - The stage is judged at 110 ps at SS in the spare base. Aimed at 110 ps the repairs kept 109.5 ps routed (layout-spare-1), so they aim at 115 ps
+     - ``make GRADE=1ghz loop-report-routed``: 112.4 ps routed on layout-spare-2, no group below 110 ps. The revision adds 257 cells and moves none, and signs off
+   * - DR-27
+     - The MERGE_OFF flop on a leaf chosen by distance alone loses its write clock gate, so a W beat ahead of its AW or a write to another register loads the bit
+     - serious
+     - The flop takes the spare flop nearest a flop on a leaf of the write clock gate's clock (``spare_69_dff_0``, 1.3 um from ``u_regs.weights[5]``), joins that leaf under ``[frozen] except``, and follows that flop in chain 7. Its output goes to the merge window as data
+     - The equiv, rtl and frozen checks of the revision's sign-off; the patched bench's ``merge_off`` run, with W ahead of AW while the held address decodes DATA_RESERVE and back-to-back writes to other registers while the bit is 1
+   * - DR-28
+     - An AXI4-Lite reset alone returns MERGE_OFF to 0 and reopens merging in mid-traffic, before software can write the bit again
+     - moderate
+     - None to the reset value: 0 keeps the base's behaviour, and the other RW registers return to their defaults in the same way. The revision's note states the core cycle from which merging reopens
+     - The ``merge_off`` run resets the AXI4-Lite domain alone with the bit at 1 in mid-traffic, checks the first merge against that cycle, and makes an access in the first cycle out of reset
+   * - DR-29
+     - A merge granted in the cycle before a write of 1 is counted by MERGE_COUNT in the cycle in which the bit is already 1
+     - minor
+     - The rule is stated by grant cycle: no merge is granted from the cycle that starts at the write's edge, and a merge granted in the cycle before attaches, shows on the trace and is counted
+     - The ``merge_off`` run writes the bit, 1 and 0, at each offset from a merge grant, −2 to +2 cycles, and checks MERGE_COUNT after each
+   * - DR-30
+     - The cluster count does not follow from the pitch: a 20 um pitch on the 180.09 x 128.52 um core gives about 50 points off the macros, not 35
+     - minor
+     - The core is cut into 10 x 7 tiles of 18.01 x 18.36 um. A tile whose centre is too near a macro takes its cluster at the nearest point that is not, so the channels between the queue macros get clusters too and every tile has one: 70 clusters, 980 spares and 70 tie cells
+     - The spare stage's record on layout-spare-2: 70 clusters, 1,050 cells, the farthest row point 13.0 um from a cluster
+

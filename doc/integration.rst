@@ -31,6 +31,11 @@ The two are alike at the ports: the same port list, pin shapes and places, outli
 They differ only in the order of grants, which shows on the trace port and in the order of D2H requests, and in the scan chains, which the revision's six new flops lengthen by one or two (see Scan).
 Every rule of these notes holds for both.
 
+The 1.0 GHz grade has a third revision, merge off (``eco/merge_off.rst``), in which DATA_RESERVE bit 8, MERGE_OFF, turns read merging off while it is 1.
+It is made as a metal-only ECO on the grade's base (``build/1ghz/metal/pnr``), which carries 70 clusters of spare cells for such changes, and it shares that base's masks up to V0.
+With MERGE_OFF at 0, its reset value, it behaves as the base in every cycle.
+Its chain 7 is one flop longer than the base's.
+
 
 
 Speed grades
@@ -250,6 +255,7 @@ Hand-off views
 
 Each revision is handed over from its routed and signed-off database.
 ``make handoff`` writes the base revision's views to ``build/handoff/base`` from ``build/pnr``, and ``make handoff-eco`` writes the late change's to ``build/handoff/eco`` from ``build/eco/pnr``.
+In the 1.0 GHz grade (``make GRADE=1ghz``) the folders are under ``build/1ghz``, and ``make GRADE=1ghz handoff-metal`` writes the merge-off revision's views to ``build/1ghz/handoff/metal``.
 The make variables ``HANDOFF_SOURCE``, ``HANDOFF_DIR`` and ``HANDOFF_SIGNOFF`` name another layout folder, output folder and sign-off report.
 No layout stage is run again.
 The views are made only once the revision's sign-off report gives PASS and names the layout's final DEF, and the layout tool must write the same DEF again from the final database.

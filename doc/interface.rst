@@ -714,6 +714,7 @@ Map
      - ``[6:0]`` request pool, ``[14:8]`` data pool, ``[16]`` epoch (not reset)
 
 Unlisted bits read as 0 and ignore writes.
+In the merge-off revision of the 1.0 GHz grade, DATA_RESERVE bit 8 is the RW field MERGE_OFF (see the merge-off revision's note).
 The four RW registers live in the AXI4-Lite domain.
 STATUS, the counters and CREDITS live in the core domain, so a core reset clears them and an AXI reset does not.
 
