@@ -878,3 +878,93 @@ named in the last column gives the cause and the fix.
      - 0
      - 24,497 die; 257 cells added, 0 moved
      - ``releases.rst``
+   * - layout-spare-1
+     - c9c1a38 with the repairs aimed at 110 ps
+     - 1.0 GHz spare base to GDS, 70 clusters
+     - +103.3 (flow's extraction); override stage 109.5
+     - 0
+     - not read
+     - not read
+     - 0 router violations
+     - 60,583 placed
+     - ``spare_base.rst``
+   * - layout-spare-2
+     - c9c1a38
+     - 1.0 GHz spare base to GDS
+     - +76.6 (flow's extraction); override stage 112.4
+     - 0
+     - not read
+     - not read
+     - 0 router violations
+     - 60,752 placed
+     - ``spare_base.rst``
+   * - spare-base-2
+     - c9c1a38
+     - signoff run on layout-spare-2: every check passed but the record (exceptions 4 against 6)
+     - +96.1
+     - 0
+     - +4.2 at FF
+     - none
+     - 0
+     - TT power 51.39 mW
+     - ``spare_base.rst``
+   * - eco-spare-1
+     - c9c1a38
+     - snoop-priority revision on layout-spare-2, 20 ps in hand
+     - -8.0 routed (flow's extraction)
+     - -8.0
+     - +5.4 at FF
+     - none
+     - 0 router violations
+     - 257 cells added
+     - ``spare_base.rst``
+   * - eco-spare-2
+     - c9c1a38 with 45 ps in hand
+     - as eco-spare-1
+     - -0.6 routed
+     - -0.6
+     - +5.4 at FF
+     - none
+     - 0 router violations
+     - 257 cells added
+     - ``spare_base.rst``
+   * - eco-spare-3
+     - 9a3359d
+     - as eco-spare-2, sized again at global route
+     - +23.5 routed
+     - 0
+     - +5.4 at FF
+     - none
+     - 0 router violations
+     - 257 cells added, 19 resized at global route
+     - ``spare_base.rst``
+   * - metal-1
+     - 49f8d3f
+     - merge-off revision in metal on layout-spare-2, 44 nets rerouted
+     - +26.0 routed (flow's extraction)
+     - 0
+     - +6.1 at FF
+     - none
+     - 0 router violations
+     - 15 spare gates and 1 spare flop used, 0 cells added or moved
+     - ``spare_base.rst``
+   * - metal-1-signoff
+     - 49f8d3f
+     - signoff run on metal-1: every check passed but the record (no row yet)
+     - +34.7
+     - 0
+     - +4.1 at FF
+     - none
+     - 0
+     - TT power 51.39 mW
+     - ``spare_base.rst``
+   * - metal-regress-1
+     - 9a3359d
+     - base bench, random 1 to 10 and workload 1, on the spare base's and metal-1's final netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 of 11 runs equal in every cycle
+     - ``spare_base.rst``
