@@ -511,12 +511,53 @@ if {$eco_route_repair && [worst_slack -max] < 0} {
   repair_timing -setup -setup_margin $eco_route_setup_margin -max_utilization $max_utilization -skip_buffering \
     -few_cells
   unset_dont_touch [get_cells *]
+
+  # The constraints hold scan enable, so no repair has timed the slews of its tree, which sign-off
+  # times in both modes: on the spare base 10 scan-enable pins read 321 ps after the revision's
+  # routing, against 320. With scan enable freed, the tree's buffers are sized against a tighter limit.
+  set resized {}
+  if {$eco_scan_slew ne ""} {
+    unset_case_analysis [get_ports $scan_enable]
+    set tree {}
+    set tree_nets {}
+    set nets [list [[$block findBTerm $scan_enable] getNet]]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      lappend tree_nets [$net getName]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          lappend tree [$inst getName]
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set masters [lmap name $tree {[[$block findInst $name] getMaster] getName}]
+    set_dont_touch [get_cells *]
+    set_dont_touch [get_nets *]
+    unset_dont_touch [get_cells $tree]
+    unset_dont_touch [get_nets $tree_nets]
+    set_max_transition $eco_scan_slew [current_design]
+    repair_design -max_utilization $max_utilization
+    unset_dont_touch [get_cells *]
+    unset_dont_touch [get_nets *]
+    foreach name $tree master $masters {
+      if {[[[$block findInst $name] getMaster] getName] ne $master} {
+        lappend resized [$block findInst $name]
+      }
+    }
+    read_sdc $sdc_file
+    puts "eco: [llength $resized] of [llength $tree] scan-enable buffers sized"
+  }
   protect_spares
   set new_cells {}
-  foreach inst [$block getInsts] {
+  foreach inst [concat [$block getInsts]] {
     if {![dict exists $base_names [$inst getName]]} {
       dict set new_cells $inst 1
     }
+  }
+  foreach inst $resized {
+    dict set new_cells $inst 1
   }
   lock_base LOCKED
   detailed_placement

@@ -12,4 +12,5 @@ set eco_arbiter_region [setting_from_env ECO_ARBITER_REGION 0]   ;# new cells st
 if {![info exists eco_route_repair]} {
   set eco_route_repair 0               ;# repair the new logic again at global route
   set eco_route_setup_margin 0
+  set eco_scan_slew ""                 ;# ps, the scan-enable tree's slew limit at global route, none
 }

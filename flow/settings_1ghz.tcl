@@ -42,6 +42,7 @@ set eco_setup_margin 45                ;# ps, over the reserve, while repairing 
 # repaired again at global route.
 set eco_route_repair 1
 set eco_route_setup_margin 15          ;# ps at global route, for what routing changes
+set eco_scan_slew 290                  ;# ps, 30 under the specification's 320 for what routing adds
 
 # MACRO CLOCK SCHEDULE
 set macro_setup_floor 80               ;# ps at SS on every macro input, the override stage's reserve

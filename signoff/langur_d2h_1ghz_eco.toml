@@ -78,7 +78,7 @@ reason = "the six flops of the new rule hang on existing clock leaves of clk_cor
 figure = "cells_added"
 max = 300
 
-# 2% of the 60,846 placed instances of the 1.0 GHz base, taps, fillers and macros left out
+# 2% of the 61,854 placed instances of the 1.0 GHz spare base, taps, fillers and macros left out
 [[goal]]
 figure = "cells_moved"
-max = 1216
+max = 1237
