@@ -968,3 +968,23 @@ named in the last column gives the cause and the fix.
      - n/a
      - 11 of 11 runs equal in every cycle
      - ``spare_base.rst``
+   * - signoff-11
+     - 3d04b68
+     - make -j 2 signoff from a clean checkout, stopped after four of five: SIGNOFF PASS on both 900 MHz configurations and the merge-off revision; the 1.0 GHz snoop-priority revision failed electrical (10 scan-enable pins at 0.3211 ns)
+     - see the reports
+     - 0
+     - see the reports
+     - none
+     - 0
+     - 900 MHz final DEFs equal to release 1.1's
+     - ``spare_base.rst``
+   * - eco-spare-4
+     - 97c9be4
+     - snoop-priority revision on the spare base with the scan-enable tree sized; signoff --only electrical,slack,goals,frozen
+     - +34.7
+     - 0
+     - +4.1 at FF
+     - none
+     - 0
+     - 279 cells added, 2 moved, 13 resized
+     - ``spare_base.rst``

@@ -95,6 +95,33 @@ estimates and left it, so the guides showed −34.4 ps. A second sizing pass on 
 route, with every base cell untouchable and the new cells legalized with the base locked, resized 19
 cells and added none.
 
+Scan-enable slew (signoff-11, eco-spare-4)
+------------------------------------------
+
+The first whole sign-off (signoff-11, a clean checkout of 3d04b68) passed both 900 MHz configurations
+and the merge-off revision, and failed the snoop-priority revision on the spare base on one check:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 218 s
+           fail slew/func/SS: 10 pins over; worst u_window.attached[134]$_SDFF_PP0_/SE 0.3211 ns (at most 0.32)
+
+The spare base itself reads 0.3197 ns on the same pins. They hang on ``rebuffer159``, a BUFx2 that
+drives 29 loads of the scan-enable tree, and the revision's routing moved that net's wires. The flow
+never repairs this tree's slews, because its constraints hold scan enable at 0 in the functional mode:
+with the hold in place the flow read 76 ps on the pin, and 328 ps with scan enable freed. The
+revision's global-route step now frees scan enable and sizes the tree's buffers against 290 ps, which
+sized 13 of its 196 buffers and added 22 (``make GRADE=1ghz eco-gds`` at 97c9be4).
+
+.. code-block:: text
+
+   eco: 13 of 196 scan-enable buffers sized
+   eco: setup after global-route repair: 22.1 ps, 22 cells added, wires of 9 nets destroyed
+
+``signoff run ... --only electrical,slack,goals,frozen`` on it (eco-spare-4): electrical 13 of 13 with
+the worst slew 0.2067 ns, setup +34.7 ps, hold +4.1 ps, 279 cells added, 2 moved, 13 resized. The
+base is left as it is, with 0.3 ps of slew margin on those pins (see Not run or open).
+
 Merge-off revision (metal-1, 49f8d3f)
 -------------------------------------
 
@@ -150,6 +177,10 @@ in every cycle of all 11 runs.
 
 Not run or open
 ---------------
+
+- The base's scan-enable tree is not repaired for slew, since the flow holds scan enable; the spare
+  base keeps 0.3197 ns against 0.32 ns on 10 of its pins (spare-base-2), and only the snoop-priority
+  revision sizes that tree.
 
 - The grant-trace regression of the grade's base and snoop-priority revision on the spare base's
   netlists was not run again; the RTL regression is unchanged, since the RTL is.
