@@ -225,7 +225,7 @@ Release 1.3 review
 Release 1.3 puts spare-cell clusters into the 1.0 GHz base, makes the snoop-priority revision again on
 that base, and adds the merge-off revision (``eco/merge_off.rst``) as a metal-only ECO on it. The
 figures below are from the release's run record, ``runs/spare_base.rst``: the spare base's layouts
-(layout-spare-1 and layout-spare-2), the revisions on it (eco-spare-3 and metal-1) and the grade's
+(layout-spare-1 and layout-spare-2), the revisions on it (eco-spare-4 and metal-1) and the grade's
 sign-off runs.
 
 .. list-table::
@@ -246,7 +246,7 @@ sign-off runs.
      - An 80 ps share of the override stage is below the revision's measured need (85.0 ps on release 1.2's base), and spare clusters in the arbiter's region take sites that its new cells used
      - serious
      - The stage is judged at 110 ps at SS in the spare base. Aimed at 110 ps the repairs kept 109.5 ps routed (layout-spare-1), so they aim at 115 ps
-     - ``make GRADE=1ghz loop-report-routed``: 112.4 ps routed on layout-spare-2, no group below 110 ps. The revision adds 257 cells and moves none, and signs off
+     - ``make GRADE=1ghz loop-report-routed``: 112.4 ps routed on layout-spare-2, no group below 110 ps. On it the snoop-priority revision adds 279 cells, moves 2 and uses at most 88.3 ps of the stage (eco-spare-4), and signs off in signoff-12
    * - DR-27
      - The MERGE_OFF flop on a leaf chosen by distance alone loses its write clock gate, so a W beat ahead of its AW or a write to another register loads the bit
      - serious

@@ -29,6 +29,57 @@ The runs are rows of ``runs.rst``.
    * - 1.2, 1.0 GHz
      - snoop priority
      - b0d94bf414afe0b1cb7a88d71ab80134a067fa18b3eee230ead91ffd5590bb9a
+   * - 1.3, 1.0 GHz
+     - base, with spare cells
+     - d5dd3f2d192eb6d257fca79d9efa892ae9c59a21ea50367f05d40a1aa28aa515
+   * - 1.3, 1.0 GHz
+     - snoop priority
+     - 520d9193d74da3338b847842556d9317fcc4f9073127a83f7cb2ff698c386cb0
+   * - 1.3, 1.0 GHz
+     - merge off
+     - 33e8717ee8863473c3361948a626759bddaeeb0e8e96b44726b8108e87bea33e
+
+Release 1.3
+-----------
+
+Release 1.3 is commit d640b31: the code of 97c9be4, which signoff-12 ran, with the ``runs/signoff.csv``
+that signoff-12 wrote. Later commits add only documents and run records. It keeps the 900 MHz grade
+as released, puts 70 spare-cell clusters into the 1.0 GHz base, makes the snoop-priority revision
+again on that base, and adds the merge-off revision as a metal-only ECO on it
+(``spare_base.rst``).
+
+One sign-off of all five (signoff-12)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout of 97c9be4 with an empty build folder, one ``make -j 2 signoff
+SIGNOFF_FLAGS="-j 7 --record"`` rebuilt every layout to GDS, ran the project's own checks on all five
+final layouts and ran the sign-off command on the five configurations, in 78 minutes. The 900 MHz
+final DEFs equal release 1.1's by SHA-256. The own checks: the floorplan and scan check on both bases
+(0 failures, with the spare list on the 1.0 GHz one) and on the revisions, the spoiled chain files
+rejected, the scan flush of all 8 chains on every final netlist, the four-state reset of each, the
+SLVT share (12.3%, 12.5%, 16.6%, 16.8% and 16.6%), the unchanged macros, pins, outline and grid of
+every revision with their spoiled case, and the merge-off revision's mask report (only M1 to M7 and
+V1 to V6 differ). The verdicts::
+
+   SIGNOFF PASS langur_d2h_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS langur_d2h_1ghz_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS langur_d2h: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS langur_d2h_1ghz_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS langur_d2h_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record check is not applicable under ``--record``, which wrote the 75 rows of ``runs/signoff.csv``:
+the 900 MHz rows are those of release 1.2 again; the 1.0 GHz base's exceptions fell from 6 to 4 and
+its excepted endpoints from 12 to 8, since its constraints bound the raw resets once; the merge-off
+revision's rows are new. An earlier whole run at 3d04b68 (signoff-11) had failed the snoop-priority
+revision on the spare base on scan-enable slew, fixed in 97c9be4 (``spare_base.rst``).
+
+Release runs (release-13 to release-17)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a clean checkout of d640b31 whose build folder is signoff-12's, ``signoff run --release -j 3`` ran
+on each of the five configurations side by side, each with its own output folder.
+
+RELEASE_TABLE
 
 Release 1.2
 -----------

@@ -988,3 +988,43 @@ named in the last column gives the cause and the fix.
      - 0
      - 279 cells added, 2 moved, 13 resized
      - ``spare_base.rst``
+   * - signoff-12
+     - 97c9be4
+     - make -j 2 signoff from a clean checkout with --record, 78 minutes: SIGNOFF PASS on all five configurations, own checks passed on all five final layouts
+     - +119.4, +87.5, +96.1, +34.7, +34.7
+     - 0
+     - +4.1 to +4.2 at FF
+     - none
+     - 0
+     - 900 MHz final DEFs equal to release 1.1's
+     - ``releases.rst``
+   * - ci-5
+     - 97c9be4
+     - .ci/run on a clean checkout with an empty HOME, beside signoff-12 at a lower priority: pass in 4 min 48 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``spare_base.rst``
+   * - power-spare-1
+     - 97c9be4
+     - make GRADE=1ghz power-groups on signoff-12's spare base
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 51.390 mW in all, 11.302 mW without the macros
+     - ``spare_base.rst``
+   * - handoff-spare-1
+     - 97c9be4
+     - hand-off views of the 900 MHz base and of the three 1.0 GHz layouts of signoff-12, each abstract compared with the 900 MHz base's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,545 pins equal in order, direction and shape, 184.41 x 132.84 um
+     - ``spare_base.rst``

@@ -58,6 +58,55 @@ The sign-off run on layout-spare-2 (spare-base-2) passed every check but the rec
 counts fell from 6 to 4 and excepted endpoints from 12 to 8, because the 1.0 GHz constraints now bound
 the raw resets once. TT workload power read 51.39 mW against 51.50 mW in release 1.2.
 
+Power by group (power-spare-1)
+------------------------------
+
+``make GRADE=1ghz power-groups`` on the spare base of signoff-12, with that run's TT parasitics and
+workload activity, beside release 1.2's base (power-1ghz-1, ``speed_grade.rst``). The spare cells count
+in their groups (70 flops among the registers, the delay cells among the hold-repair cells, the gates
+and ties among the combinational logic); their inputs are tied, so they add leakage only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.2, cells
+     - Release 1.2, mW
+     - Spare base, cells
+     - Spare base, mW
+   * - Clock network
+     - 811
+     - 3.405
+     - 999
+     - 3.269
+   * - Registers
+     - 7,920
+     - 4.222
+     - 7,990
+     - 4.226
+   * - Combinational logic
+     - 50,017
+     - 3.731
+     - 50,771
+     - 3.759
+   * - Hold-repair cells
+     - 2,098
+     - 0.058
+     - 2,094
+     - 0.048
+   * - Macros, at the grade's figures
+     - 20
+     - 40.088
+     - 20
+     - 40.088
+   * - Total
+     - 60,866
+     - 51.505
+     - 61,874
+     - 51.390
+
+The bound is 51.8 mW.
+
 Snoop-priority revision on the spare base (eco-spare-1 to eco-spare-3)
 ----------------------------------------------------------------------
 
@@ -155,6 +204,11 @@ the new level until a run with ``--record``: frozen 9 of 9 (base layers, ports, 
 outline and clock tree unchanged, 0 cells added and 0 moved), equiv 6 of 6, rtl 6 of 6, gatesim 24 of
 24 with the patched bench. Setup +34.7 ps, hold +4.1 ps, TT power 51.39 mW.
 
+The override stage's report on the revision's routed layout (``flow/loop_report.tcl`` with the
+revision's folder, as ``eco-loop-report`` runs it) reads 26.0 ps at worst, into acceptance from the
+new flop, so the revision used at most 86.4 ps of the base's 112.4 ps; the snoop-priority revision on
+the same base used at most 88.3 ps (24.1 ps left, eco-spare-4).
+
 The project's own checks on metal-1 (``make GRADE=1ghz metal-checks``) passed: floorplan and scan
 check, scan flush with the revision's chain file and spare list, four-state reset, SLVT 16.6%, macros,
 pins, outline and grid unchanged, and the mask report:
@@ -174,6 +228,20 @@ Grant trace with MERGE_OFF at 0 (metal-regress-1)
 ``make GRADE=1ghz metal-regress`` ran the base bench's random seeds 1 to 10 and workload seed 1 on the
 spare base's and metal-1's final netlists. These runs never set bit 8, and the two traces were equal
 in every cycle of all 11 runs.
+
+Hand-off views (handoff-spare-1)
+--------------------------------
+
+In signoff-12's checkout, ``make handoff``, then ``make GRADE=1ghz handoff handoff-eco handoff-metal``
+with ``handoff-compare`` on each, wrote the views of the 900 MHz base and of the three 1.0 GHz layouts
+from their signed-off databases (3 minutes). Each 1.0 GHz abstract equals the 900 MHz base's, which is
+release 1.2's:
+
+.. code-block:: text
+
+   lef compare: langur_d2h, size 184.41 x 132.84, 1545 pins equal in order, direction and shape
+
+The port check of the views against the port budgets (``handoff-check``) was not run.
 
 Not run or open
 ---------------
