@@ -79,7 +79,8 @@ Release runs (release-13 to release-17)
 In a clean checkout of d640b31 whose build folder is signoff-12's, ``signoff run --release -j 3`` ran
 on each of the five configurations side by side, each with its own output folder.
 
-RELEASE_TABLE
+The five started at 22:24:47 UTC. After 3.5 minutes the kernel's out-of-memory killer stopped
+release-14 (``langur_d2h_eco``, 7.4 GB resident), so it runs again alone once the others end.
 
 Release 1.2
 -----------

@@ -7,45 +7,52 @@ merges reads to lines already in flight in a 19-entry window, and issues the res
 under request and data credits. Host completions fan out to every merged engine in one cycle. It is one
 flat ASAP7 block with 20 register-file macros and an AXI4-Lite register port at half the core clock.
 
-It ships in two speed grades, 900 MHz and 1.0 GHz, built from one RTL, and in two revisions of each,
-alike at the ports, pins, outline and power grid ([doc/integration.rst](doc/integration.rst)):
+It ships in two speed grades, 900 MHz and 1.0 GHz, built from one RTL, and in revisions alike at the
+ports, pins, outline and power grid ([doc/integration.rst](doc/integration.rst)):
 
-- **Base**: the frozen RTL (commit 51af1fd) through the whole layout flow.
-- **Snoop priority**: after a host snoop blocks merging on a line, the lowest-numbered engine whose
-  head reads that line wins the next grant, once, ahead of age order
+- **Base**: the frozen RTL (commit 51af1fd) through the whole layout flow. The 1.0 GHz base carries
+  70 clusters of spare cells, one in each 18 x 18 um tile of the core.
+- **Snoop priority**, in both grades: after a host snoop blocks merging on a line, the lowest-numbered
+  engine whose head reads that line wins the next grant, once, ahead of age order
   ([eco/snoop_priority.rst](eco/snoop_priority.rst)). It is made as an ECO on the grade's routed base
   by the scripted stages of `eco/layout.mk`.
+- **Merge off**, in the 1.0 GHz grade: DATA_RESERVE bit 8 turns read merging off
+  ([eco/merge_off.rst](eco/merge_off.rst)). It is made in metal alone on the 1.0 GHz base's spare
+  cells by the stages of `eco/metal.mk`, and its GDS differs from the base's only on M1 to M7 and V1 to V6.
 
 ![Routed layout](doc/layout.png)
 
-The routed base of the 1.0 GHz grade (layout-1ghz-3, commit 68bb31c): engine queues in two west
-columns and a south row, the merge window's tag macros near the cache port on the east edge, signals
-on M2 to M7. The 900 MHz grade has the same floorplan, pins and grid.
+The routed spare base of the 1.0 GHz grade (layout-spare-2, commit c9c1a38; the same DEF as
+signoff-12's): engine queues in two west columns and a south row, the merge window's tag macros near the
+cache port on the east edge, signals on M2 to M7. The 900 MHz grade has the same floorplan, pins and
+grid, without the spare clusters.
 
 ## Targets and results
 
-Figures marked signoff-10 come from one `make -j 2 signoff` of all four from a clean checkout of
-1bf0f27 with an empty build folder; the project's own checks ran in it too. Other runs name their
-commit. Limits are the specification's ([doc/plan.rst](doc/plan.rst)); where the grades differ, the
-900 MHz limit comes first.
+Figures marked signoff-12 come from one `make -j 2 signoff` of all five configurations from a clean
+checkout of 97c9be4 with an empty build folder (78 minutes); the project's own checks ran in it too.
+Other runs name their commit. Limits are the specification's ([doc/plan.rst](doc/plan.rst)); where the
+grades differ, the 900 MHz limit comes first. The 900 MHz layouts are release 1.1's, equal by SHA-256.
 
-| Target | Limit | 900 MHz base | 900 MHz snoop priority | 1.0 GHz base | 1.0 GHz snoop priority |
-|---|---|---|---|---|---|
-| Core clock, setup at SS (func; shift) | 900 MHz; 1.0 GHz, with 5% OCV and 33 ps uncertainty | +119.4 ps; +1,057.8 ps; signoff-10 | +87.5 ps; +1,057.8 ps; signoff-10 | +92.1 ps; +947.3 ps; signoff-10 | +57.7 ps; +947.3 ps; signoff-10 |
-| Hold | no negative slack at SS and FF | +4.1 ps at FF, +21.8 ps at SS; signoff-10 | +4.1 ps at FF, +20.9 ps at SS; signoff-10 | +4.5 ps at FF, +19.4 ps at SS; signoff-10 | +4.5 ps at FF, +19.4 ps at SS; signoff-10 |
-| Override stage at SS | 900 MHz: 110 ps reserve in the base; 1.0 GHz: 80 ps in the base; the revision fits in it | 138.9 ps routed; layout-7, 27f4f94 | 68.3 ps, so at most 70.6 ps used; layout-7 | 127.1 ps routed; layout-1ghz-3, 68bb31c | 42.1 ps, so at most 85.0 ps used; eco-1ghz-6, 4dc7ea2 |
-| Hold-repair cells at FF | at most 3,000 cells and 210 um2 | 2,130 cells, 149.0 um2; hold-2, 27f4f94 | none added | 2,098 cells, 141.5 um2; hold-1ghz-1, 68bb31c | none added |
-| Line request rate | 900 M/s; 1,000 M/s | 900.09 M/s; signoff-10 | 900.09 M/s; signoff-10 | 1,000 M/s; signoff-10 | 1,000 M/s; signoff-10 |
-| Request latency | at most 8 cycles | 5 cycles; signoff-10 | 5 cycles; signoff-10 | 5 cycles; signoff-10 | 5 cycles; signoff-10 |
-| Port budgets, port-register skew | locked limits | met, 16.9 ps; signoff-10 | met, 16.8 ps; signoff-10 | met, 19.6 ps; signoff-10 | met, 19.6 ps; signoff-10 |
-| Static IR drop | 2% per rail | 1.15% (estimate); signoff-10 | 1.15% (estimate); signoff-10 | 1.22% (estimate); signoff-10 | 1.22% (estimate); signoff-10 |
-| SLVT share | at most 25%; 24.5% in the 1.0 GHz base | 12.3%; signoff-10 | 12.5%; signoff-10 | 15.6%; signoff-10 | 15.7%; signoff-10 |
-| Cells | about 48,000; a revision adds at most 300 and moves at most 2% | 48,770 logic cells, 61,123 placed; signoff-10 | 264 added, 0 moved (limit 1,222), 502 nets rerouted; signoff-10 | 48,708 logic cells, 60,846 placed; signoff-10 | 257 added, 0 moved (limit 1,216), 517 nets rerouted; signoff-10 |
-| Outline | 24,250 to 24,500 um2 die | 24,497 um2 (184.41 x 132.84 um), 55.1% utilization; signoff-10 | the same, 55.2%; signoff-10 | the same, 54.8%; signoff-10 | the same, 54.9%; signoff-10 |
-| DRC and LVS | no error beyond a stock block's | pass, 0 router violations; signoff-10 | pass, 0 router violations; signoff-10 | pass, 0 router violations; signoff-10 | pass, 0 router violations; signoff-10 |
-| Line and branch coverage; mutants killed | 90%; 85% and 70% | 99.5%, 98.4%; 30 of 30, 20 of 20; signoff-10 | 99.5%, 99.2%; 30 of 30, 20 of 20; signoff-10 | 99.5%, 98.4%; 30 of 30, 20 of 20; signoff-10 | 99.5%, 99.2%; 30 of 30, 20 of 20; signoff-10 |
-| Grant trace against the model | every cycle of every run | 352 of 352 runs over both revisions; grant-trace-4, c85c3a3 | with the base | 352 of 352 runs over both revisions; grant-trace-5, a47ecf0 | with the base |
-| Power at TT on the workload | 46.33 mW (release 1.0.1's); 51.8 mW | 46.14 mW, 36.07 mW of it the macros' figures; signoff-10 | 46.17 mW; signoff-10 | 51.50 mW, 40.09 mW of it the macros' figures; signoff-10 | 51.54 mW; signoff-10 |
+| Target | Limit | 900 MHz base | 900 MHz snoop priority | 1.0 GHz base (spare cells) | 1.0 GHz snoop priority | 1.0 GHz merge off (metal only) |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS (func; shift) | 900 MHz; 1.0 GHz, with 5% OCV and 33 ps uncertainty | +119.4 ps; +1,057.8 ps | +87.5 ps; +1,057.8 ps | +96.1 ps; +947.0 ps | +34.7 ps; +947.0 ps | +34.7 ps; +947.0 ps |
+| Hold | no negative slack at SS and FF | +4.1 ps at FF, +21.8 ps at SS | +4.1 ps at FF, +20.9 ps at SS | +4.2 ps at FF, +18.1 ps at SS | +4.1 ps at FF, +18.1 ps at SS | +4.1 ps at FF, +16.5 ps at SS |
+| Override stage at SS | 900 MHz: 110 ps reserve in the base; 1.0 GHz spare base: 110 ps; the revision fits in it | 138.9 ps routed; layout-7, 27f4f94 | 68.3 ps, so at most 70.6 ps used; layout-7 | 112.4 ps routed; layout-spare-2, c9c1a38 | 24.1 ps, so at most 88.3 ps used; eco-spare-4, 97c9be4 | 26.0 ps, from the MERGE_OFF flop, so at most 86.4 ps used; metal-1 |
+| Hold-repair cells at FF | at most 3,000 cells and 210 um2 | 2,130 cells, 149.0 um2; hold-2, 27f4f94 | none added | 1,992 cells, 128.3 um2; layout-spare-2 | none added | none added |
+| Spare cells | about 50 clusters within about 15 um of every site | none | none | 70 clusters, 980 spares and 70 ties, farthest row point 13.0 um; layout-spare-2 | none used | 15 gates and 1 flop used |
+| Line request rate | 900 M/s; 1,000 M/s | 900.09 M/s | 900.09 M/s | 1,000 M/s | 1,000 M/s | 1,000 M/s |
+| Request latency | at most 8 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles |
+| Port budgets, port-register skew | locked limits | met, 16.9 ps | met, 16.8 ps | met, 12.0 ps | met, 11.9 ps | met, 12.0 ps |
+| Static IR drop | 2% per rail | 1.15% (estimate) | 1.15% (estimate) | 1.26% (estimate) | 1.26% (estimate) | 1.26% (estimate) |
+| SLVT share | at most 25%; 24.5% in the 1.0 GHz base | 12.3% | 12.5% | 16.6% | 16.8% | 16.6% |
+| Cells | about 48,000; a revision adds at most 300 and moves at most 2% | 48,770 logic cells, 61,123 placed | 264 added, 0 moved (limit 1,222), 502 nets rerouted | 48,708 logic cells, 61,854 placed | 279 added, 2 moved (limit 1,237), 579 nets rerouted | 0 added, 0 moved, 45 nets rerouted |
+| Outline | 24,250 to 24,500 um2 die | 24,497 um2 (184.41 x 132.84 um), 55.1% utilization | the same, 55.2% | the same, 55.3% | the same, 55.4% | the same, 55.3% |
+| Masks | a metal-only revision changes M1 to M7 and V1 to V6 alone | | | | | only M1 to M7 and V1 to V6 differ from the base's GDS (mask report) |
+| DRC and LVS | no error beyond a stock block's | pass, 0 router violations | pass, 0 router violations | pass, 0 router violations | pass, 0 router violations | pass, 0 router violations |
+| Line and branch coverage; mutants killed | 90%; 85% and 70% | 99.5%, 98.4%; 30 of 30, 20 of 20 | 99.5%, 99.2%; 30 of 30, 20 of 20 | 99.5%, 98.4%; 30 of 30, 20 of 20 | 99.5%, 99.2%; 30 of 30, 20 of 20 | 99.5%, 98.4%; 30 of 30, 20 of 20 |
+| Grant trace against the model | every cycle of every run | 352 of 352 runs over both revisions; grant-trace-4, c85c3a3 | with the base | RTL as in grant-trace-5, a47ecf0; netlists not run again | with the base | 11 of 11 netlist runs equal to the base's in every cycle with MERGE_OFF 0; metal-regress-1, 9a3359d |
+| Power at TT on the workload | 46.33 mW (release 1.0.1's); 51.8 mW | 46.14 mW, 36.07 mW of it the macros' figures | 46.17 mW | 51.39 mW, 40.09 mW of it the macros' figures | 51.42 mW | 51.39 mW |
 
 The equivalence of each final netlist with its synthesized netlist and with the RTL is proved by the
 sign-off command's equiv and rtl checks. The hold-repair record is
@@ -63,15 +70,29 @@ add only documents and run records. Hashes are the final DEFs' SHA-256, cut to 1
 | 1.0.1 | 23b498d | signoff-6 at 23b498d: SIGNOFF PASS on both | release-5, release-6 at 23b498d: SIGNOFF PASS | as release 1.0 |
 | 1.1 | c85c3a3 | signoff-7 at 27f4f94: SIGNOFF PASS on both | release-7, release-8 at c85c3a3: SIGNOFF PASS | base 8bfa9487a81e, revision b18cde2b1cf7 |
 | 1.2 | 1bf0f27 | signoff-10 at 1bf0f27, 135 minutes: SIGNOFF PASS on all four | release-9 to release-12 at 1bf0f27: SIGNOFF PASS on all four | 900 MHz as release 1.1; 1.0 GHz base 91351922d6c6, revision b0d94bf414af |
+| 1.3 | d640b31 | signoff-12 at 97c9be4, 78 minutes: SIGNOFF PASS on all five | release-13 to release-17 at d640b31: not finished at this commit (see Open items) | 900 MHz as release 1.1; 1.0 GHz base d5dd3f2d192e, snoop priority 520d9193d74d, merge off 33e8717ee886 |
 
 ## Open items and known weaknesses
 
-Open items: none. Release 1.2 is complete and `signoff/pending` is empty; the known weaknesses follow.
+Open items: the release runs of release 1.3 (`signoff run --release` on all five at d640b31) had not
+ended at this commit, and release-14 (900 MHz snoop priority) was stopped by the out-of-memory killer
+with five runs side by side and must run again. `signoff/pending` is empty; the known weaknesses follow.
 
-- The 1.0 GHz base's TT workload power, 51.50 mW, is 0.3 mW under its bound of 51.8 mW.
+- The 1.0 GHz base has 70 spare clusters (980 spares and 70 tie cells, 1.7% of its 61,854 placed
+  instances), not the plan's about 50 and 750: one cluster sits in each of the 10 x 7 tiles that a
+  20 um pitch gives, moved off the centre where a macro is in the way ([runs/spare_base.rst](runs/spare_base.rst)).
+- The scan-enable tree of every base is repaired without its slews, since the flow holds scan enable
+  at 0; the 1.0 GHz spare base keeps 0.3197 ns against the 0.32 ns limit on 10 scan-enable pins, and
+  only its snoop-priority revision sizes that tree (13 buffers sized, 22 added).
+- The merge-off patch is found by simulating both netlists on random patterns; the proof of the result
+  is sign-off's equivalence checks on the final netlist alone. 358 endpoints in the new register's
+  fan-out never differed in the patterns.
+- The grant-trace regression of the 1.0 GHz base and snoop-priority revision was not run again on the
+  spare base's netlists; the merge-off comparison ran 11 netlist runs.
+- The 1.0 GHz base's TT workload power, 51.39 mW (51.42 mW with snoop priority), is 0.4 mW under its bound of 51.8 mW.
 - At 1.0 GHz the plan's 80 ps share of the override stage was not enough for the revision: on a base
   repaired to 80 ps (layout-1ghz-2) it needed 335 cells, over its 300. The base's repairs therefore aim
-  at 110 ps; on the released base the revision used up to 85.0 ps of the stage's 127.1 ps.
+  at 110 ps, and on the spare base at 115 ps; there the revision used up to 88.3 ps of the stage's 112.4 ps.
 - At 1.0 GHz the stage's worst paths start at the cache port's response register
   (`u_cache_port.rsp_q_id`), which the plan's reasoning for the stage does not name; scheduling its
   clock was not tried, since the plan keeps clock scheduling off the stage.
@@ -91,8 +112,9 @@ Open items: none. Release 1.2 is complete and `signoff/pending` is empty; the kn
 - The testbench's drain fails after 269 cycles without progress, a limit taken from its own longest
   response latency, credit delay and issue latency; a shorter design stall, repeated, is caught only by
   the drain's bound from its backlog.
-- The project's duplicate finder lists the detailed-route block of `eco/route.tcl` as a near copy of
-  `route_in_detail` in `flow/common.tcl`; the ECO scripts were left as signed off.
+- The project's duplicate finder lists the routed-timing block of `eco/metal.tcl` as a near copy of
+  that of `eco/route.tcl`, and the merge-off scripts' argument and netlist reading as near copies of
+  `eco/carry.py` and `eco/edits.py`; they were left as signed off.
 
 ## Building and testing
 
@@ -104,9 +126,11 @@ It runs, for the 900 MHz grade, the sign-off command's lock, design, bench, muta
 on the base and its lock, design and bench checks on the revision, the revision level's unit bench, the
 grant-trace regression on a few seeds, the layout flow through detailed placement with the scan chains
 stitched, the floorplan and scan check with its spoiled cases, the equivalence proof of the placed
-netlist and the sign-off command's early run on the placed DEF; and for the 1.0 GHz base the lock,
-design and bench checks, the flow through detailed placement with the floorplan and scan check, the
-equivalence proof and the early run.
+netlist and the sign-off command's early run on the placed DEF; and for the 1.0 GHz grade the base's
+lock, design and bench checks, its flow through detailed placement with the spare clusters, the
+floorplan and scan check with its spoiled cases (a functional flop in the spare list, a spare flop off
+its tie net among them), the equivalence proof and the early run, and the merge-off revision's lock,
+design and bench checks on its patched RTL and bench. It took 4 min 48 s at 97c9be4 (ci-5).
 
 `make TARGET` builds the 900 MHz grade in `build/`, and `make GRADE=1ghz TARGET` the 1.0 GHz grade in
 `build/1ghz/` from its own constraints (`constraints/1ghz/`), flow settings (`flow/settings_1ghz.tcl`,
@@ -116,13 +140,14 @@ build`). A stage is redone when the content of its inputs changes.
 
 | Target | What it does |
 |---|---|
-| `make -j 2 signoff` | both revisions of both grades to GDS, the project's own checks on each final layout, and the four sign-off configurations, the two grades side by side |
+| `make -j 2 signoff` | every revision of both grades to GDS, the project's own checks on each final layout, and the five sign-off configurations, the two grades side by side |
+| `make GRADE=1ghz metal-gds`, `metal-checks`, `metal-regress` | the merge-off revision in metal on the spare base in `1ghz/metal/pnr/`; its own checks with the mask report against the base's GDS; its grant trace against the base's with MERGE_OFF at 0 |
 | `make gds`, `eco-gds` | the base's layout flow to GDS in `pnr/`, or the snoop-priority ECO on the routed base in `eco/pnr/` |
 | `make check-scan`, `check-reset`, `check-slvt`, `check-floorplan-final`, `check-clocks` | scan flush of every chain, four-state reset simulation, SLVT share, floorplan and scan rules, clocks of the final layout; `eco-checks` runs them on the revision |
 | `make loop-report-routed`, `eco-loop-report` | setup slack through the grant loop's override stage by endpoint group |
 | `make regress` | the grant-trace regression over 100 random and 10 workload seeds on both revisions, and 10 random and 1 workload seed on both final netlists |
 | `make power-groups`, `hold-change` | the last sign-off run's TT power by group; hold slack of every endpoint of base and revision |
-| `make handoff`, `handoff-eco`, `handoff-check` | the hand-off views of a signed-off revision, timed against the port budgets |
+| `make handoff`, `handoff-eco`, `handoff-check` (and `GRADE=1ghz handoff-metal`) | the hand-off views of a signed-off revision, timed against the port budgets |
 | `make GRADE=1ghz starting-list`, `handoff-compare` | the 900 MHz base timed at 1.0 ns by endpoint class; the 1.0 GHz abstract against the 900 MHz one |
 | `make unit`, `eco-unit`, `eco-unit-mutants`, `model` | unit benches, the revision level's bench and its hand mutants, the Murphi models (needs rumur) |
 
