@@ -80,7 +80,23 @@ In a clean checkout of d640b31 whose build folder is signoff-12's, ``signoff run
 on each of the five configurations side by side, each with its own output folder.
 
 The five started at 22:24:47 UTC. After 3.5 minutes the kernel's out-of-memory killer stopped
-release-14 (``langur_d2h_eco``, 7.4 GB resident), so it runs again alone once the others end.
+release-14 (``langur_d2h_eco``, 7.4 GB resident, with five runs side by side on 47 GB), so that
+configuration ran again alone as release-18 once two of the others had ended.
+
+=============  ============================  =======  ==========  ===================================
+Run            Configuration                 Threads  Start UTC   Minutes, verdict
+=============  ============================  =======  ==========  ===================================
+release-13     ``langur_d2h``                3        22:24:47    45, SIGNOFF PASS, 29 passed
+release-14     ``langur_d2h_eco``            3        22:24:47    3.5, killed (out of memory)
+release-15     ``langur_d2h_1ghz``           3        22:24:47    47, SIGNOFF PASS, 29 passed
+release-16     ``langur_d2h_1ghz_eco``       3        22:24:47    49, SIGNOFF PASS, 30 passed
+release-17     ``langur_d2h_1ghz_metal``     3        22:24:47    44, SIGNOFF PASS, 30 passed
+release-18     ``langur_d2h_eco``            6        23:10:40    20, SIGNOFF PASS, 30 passed
+=============  ============================  =======  ==========  ===================================
+
+Every run's record check passed 17 of 17 items against ``runs/signoff.csv``, and the revisions'
+frozen checks 8 of 8 (snoop priority) and 9 of 9 (merge off). Release 1.3's configurations are
+therefore all signed off in release mode at d640b31.
 
 Release 1.2
 -----------

@@ -1028,3 +1028,63 @@ named in the last column gives the cause and the fix.
      - n/a
      - 1,545 pins equal in order, direction and shape, 184.41 x 132.84 um
      - ``spare_base.rst``
+   * - release-13
+     - d640b31
+     - signoff run --release on the 900 MHz base (layout of signoff-12), SIGNOFF PASS, 29 checks, record 17 of 17
+     - within the record
+     - 0
+     - within the record
+     - none
+     - 0
+     - as signoff-12
+     - ``releases.rst``
+   * - release-14
+     - d640b31
+     - signoff run --release on the 900 MHz revision, killed by the out-of-memory killer after 3.5 minutes
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - n/a
+     - ``releases.rst``
+   * - release-15
+     - d640b31
+     - signoff run --release on the 1.0 GHz spare base, SIGNOFF PASS, 29 checks, record 17 of 17
+     - within the record
+     - 0
+     - within the record
+     - none
+     - 0
+     - as signoff-12
+     - ``releases.rst``
+   * - release-16
+     - d640b31
+     - signoff run --release on the 1.0 GHz snoop-priority revision, SIGNOFF PASS, 30 checks, frozen 8 of 8, record 17 of 17
+     - within the record
+     - 0
+     - within the record
+     - none
+     - 0
+     - 279 cells added, 2 moved
+     - ``releases.rst``
+   * - release-17
+     - d640b31
+     - signoff run --release on the merge-off revision, SIGNOFF PASS, 30 checks, frozen 9 of 9, record 17 of 17
+     - within the record
+     - 0
+     - within the record
+     - none
+     - 0
+     - 0 cells added, 0 moved
+     - ``releases.rst``
+   * - release-18
+     - d640b31
+     - release-14 run again alone, SIGNOFF PASS, 30 checks, record 17 of 17
+     - within the record
+     - 0
+     - within the record
+     - none
+     - 0
+     - 264 cells added, 0 moved
+     - ``releases.rst``

@@ -70,13 +70,11 @@ add only documents and run records. Hashes are the final DEFs' SHA-256, cut to 1
 | 1.0.1 | 23b498d | signoff-6 at 23b498d: SIGNOFF PASS on both | release-5, release-6 at 23b498d: SIGNOFF PASS | as release 1.0 |
 | 1.1 | c85c3a3 | signoff-7 at 27f4f94: SIGNOFF PASS on both | release-7, release-8 at c85c3a3: SIGNOFF PASS | base 8bfa9487a81e, revision b18cde2b1cf7 |
 | 1.2 | 1bf0f27 | signoff-10 at 1bf0f27, 135 minutes: SIGNOFF PASS on all four | release-9 to release-12 at 1bf0f27: SIGNOFF PASS on all four | 900 MHz as release 1.1; 1.0 GHz base 91351922d6c6, revision b0d94bf414af |
-| 1.3 | d640b31 | signoff-12 at 97c9be4, 78 minutes: SIGNOFF PASS on all five | release-13 to release-17 at d640b31: not finished at this commit (see Open items) | 900 MHz as release 1.1; 1.0 GHz base d5dd3f2d192e, snoop priority 520d9193d74d, merge off 33e8717ee886 |
+| 1.3 | d640b31 | signoff-12 at 97c9be4, 78 minutes: SIGNOFF PASS on all five | release-13, 15, 16, 17 and 18 at d640b31: SIGNOFF PASS on all five (release-14 was killed for memory and run again as release-18) | 900 MHz as release 1.1; 1.0 GHz base d5dd3f2d192e, snoop priority 520d9193d74d, merge off 33e8717ee886 |
 
 ## Open items and known weaknesses
 
-Open items: the release runs of release 1.3 (`signoff run --release` on all five at d640b31) had not
-ended at this commit, and release-14 (900 MHz snoop priority) was stopped by the out-of-memory killer
-with five runs side by side and must run again. `signoff/pending` is empty; the known weaknesses follow.
+Open items: none. Release 1.3 is complete and `signoff/pending` is empty; the known weaknesses follow.
 
 - The 1.0 GHz base has 70 spare clusters (980 spares and 70 tie cells, 1.7% of its 61,854 placed
   instances), not the plan's about 50 and 750: one cluster sits in each of the 10 x 7 tiles that a
