@@ -108,7 +108,7 @@ release 1.1 and adds the 1.0 GHz grade of both revisions.
 One sign-off of all four (signoff-10)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From a clean checkout of 1bf0f27 with an empty build folder (``../shared`` beside it for the lock
+From a clean checkout of 1bf0f27 with an empty build folder (the specification's locked files beside it for the lock
 check), one ``make -j 2 signoff`` rebuilt both revisions of both grades to GDS, ran the project's own
 checks on all four final layouts and ran the sign-off command on the four configurations. It took 135
 minutes: the four layouts and the own checks 21 minutes, then the 900 MHz configurations (revision 41
