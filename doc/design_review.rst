@@ -213,7 +213,7 @@ revision on it, and the grade's sign-off runs.
      - The post-route margin stays 6 ps, the base is frozen once before the revision, and the revision repairs its own hold within its 300 cells
      - The revision's ``[frozen]`` start is the grade's base DEF, its hold pass added no cell, and sign-off's hold check passes on it at SS and FF
    * - DR-24
-     - The bench's rate is grants a cycle times its own clock, so at 1.0 ns a single missed grant in 10,000 cycles reads 999.9 M/s
+     - The bench's rate is grants a cycle times its own clock, so at 1.0 ns a single missed grant in the 6,000 counted cycles reads 999.83 M/s
      - minor
      - The target is one grant a cycle at the bench's 1.0 ns, and the frequency is left to timing. Sign-off passes the design file's first clock period, 1.0 ns, to every bench run
      - The bench figure of the grade's sign-off: 1,000 M line requests/s, 5 cycles of latency

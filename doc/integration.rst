@@ -74,12 +74,12 @@ Its flit packer uses a D2H request in the cycle in which it arrives.
 Around a core reset it must follow four rules, because credit returns have no handshake and request ids carry only a one-bit epoch.
 
 #. It restarts its D2H credit state with ``rst_core_n``. The block's request and data pools are 0 when it leaves reset, and every credit given before the reset is forgotten on both sides.
-#. It returns credits only in cycles in which ``d2h_crd_ready`` is 1, and after ``rst_core_n`` is released it returns none until it has seen ``d2h_crd_ready`` go low and then high again. Returns in other cycles are lost.
+#. It returns credits only in cycles in which ``d2h_crd_ready`` is 1, and after ``rst_core_n`` is released it returns none until it has seen ``d2h_crd_ready`` at 0 and then at 1, from the release on. Returns in other cycles are lost.
 #. It discards every D2H request and every snoop-response data transfer from the cycle in which ``rst_core_n`` is first sampled low until ``d2h_crd_ready`` next rises.
 #. It discards every response to a request issued before the core reset. Two core resets bring the epoch bit back to its old value, so the block's own epoch check does not cover a response that outlives two resets.
 
 The synchronizer keeps ``d2h_crd_ready`` at 1 for the cycle in which ``rst_core_n`` is first sampled low (cycle k) and the two after it, and the block can still present a D2H request in cycles k+1 and k+2.
-Credits returned in cycles k to k+2 are counted and then cleared by the reset, which is why the second rule waits for the fall and rise of ``d2h_crd_ready`` after the release and not after the fall of ``rst_core_n``.
+Credits returned in cycles k to k+2 are counted and then cleared by the reset, which is why the second rule waits for ``d2h_crd_ready`` at 0 and then at 1 from the release on, and not from the fall of ``rst_core_n``.
 A second ``rst_core_n`` pulse that arrives while the first reset is still in progress would otherwise let the link layer mistake the first reset's low for the second's.
 The messages model (``formal/messages.m``) found both cases, and it passes with these rules.
 
@@ -119,6 +119,9 @@ Resets
 Either can be asserted alone at any time, in the middle of traffic.
 Each must be held low for at least two cycles of its domain's clock so that at least one edge samples it low.
 At power-up both are asserted.
+
+The epoch flop (``u_cache_port.epoch``) has no reset, so a four-state simulation must deposit either 0 or 1 in it in a cycle in which the power-up reset holds the core in reset (k+3 to m+2 in the Langur-D2H interface specification, section Resets).
+An initial value is not enough, because the flop's toggle term is unknown until the reset synchronizer has settled.
 
 An AXI reset alone leaves core traffic running with the default register values.
 The AXI4-Lite master is expected to be reset with it, since a transaction in flight gets no response.

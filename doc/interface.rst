@@ -257,7 +257,7 @@ Grant trace
      - 1
      - The grant was a merge
 
-Data outputs (``eng_cpl_tag``, ``eng_cpl_status``, the ``d2h_req`` fields, the trace fields, ``axil_bresp``, ``axil_rdata`` and ``axil_rresp``) hold their last value while their valid is 0 and are 0 after reset.
+Data outputs (``eng_cpl_tag``, ``eng_cpl_status``, the ``d2h_req`` fields, the trace fields, ``axil_bresp``, ``axil_rdata`` and ``axil_rresp``) hold their last value while their valid is 0, except in the cycles in reset of their domain (k+3 to m+2 in Resets), and are 0 from m+3 until their next valid.
 
 
 Engine requests
@@ -756,7 +756,7 @@ Core reset alone
 
 * Every request accepted up to and including k+2 that has not completed by then is discarded. Its engine never gets a completion for it, and must treat it as lost.
 * Requests queued at the reset are never issued, and no D2H request is presented from k+3 on.
-* The credit pools are 0 at m+3. Returns are ignored from k+3 to m+2, while ``d2h_crd_ready`` is 0.
+* The credit pools are 0 at m+3, so ``d2h_snp_data_ready`` is 0 in m+3. Returns are ignored from k+3 to m+2, while ``d2h_crd_ready`` is 0.
 * The epoch flips at the end of m+2. A response that carries the old epoch is dropped and counted.
 * STATUS, DROP_COUNT, MERGE_COUNT, GRANT_COUNT and the pools in CREDITS read as 0 after the reset, and the AXI4-Lite registers keep their values.
   A read at a ``clk_axil`` edge up to the end of k+3 returns the value from before the reset, and a later one the cleared value.

@@ -12,6 +12,10 @@ It runs at 900 MHz and sustains one grant per cycle, which is 900 M line request
 Weights, the data-credit reserve and the starvation limit are programmed over a 32-bit AXI4-Lite port at 450 MHz.
 What is seen at the ports is specified in the Langur-D2H interface specification, and what the chip must provide is in the Langur-D2H integration notes.
 
+The rate is measured on the testbench's sustained workload, in which every engine offers a request in every cycle to one of 48 random lines (60% reads, 20% writes, 20% other classes) under weights of 1 to 4.
+The host answers each request 8 to 40 cycles later and snoops one of the lines in 2% of cycles, the device cache asks for a snoop-response credit in 4% of its idle cycles, and the link layer returns each of its 64 credits of a kind 3 to 13 cycles after use.
+Grants are counted on the trace port over 6,000 cycles, from 400 cycles after the traffic starts.
+
 
 Units
 =====
@@ -103,6 +107,7 @@ The logic is therefore in reset for m − k cycles, one for every edge that samp
 
 Valid and ready output flops are the one departure from a plain synchronous reset.
 A valid flop's next value is ``!rst_early & !rst & condition`` and a ready flop's is ``!rst_early & (rst | condition)``, so every valid and ready output is 0 in every cycle in which ``rst`` is 1, no valid output shows state from before the reset, and a ready can be 1 in the first cycle after.
+``d2h_snp_data_ready`` offers a data credit, so its flop takes the valid form (``!rst_early & !rst & snp_take``) and is 0 in m+3, when the pools are still 0.
 The ``!rst`` terms matter only for a reset that a single edge samples, whose one cycle in reset would otherwise pass pre-reset state to the outputs.
 The AXI4-Lite ready outputs are combinational from flops and include ``!rst`` directly.
 No port accepts or presents a transfer while the logic behind it is in reset.
@@ -842,7 +847,7 @@ Throughput and latency
 ----------------------
 
 The testbench takes its clock period as ``+period_ns``, which sign-off sets to the first clock's period in the design file, 1.0 ns in the grade's own.
-One grant in every cycle of the sustained workload then reads 1,000 M line requests/s, the locked minimum, and a single missed grant in 10,000 cycles reads 999.9 M/s and fails.
+One grant in every cycle of the sustained workload then reads 1,000 M line requests/s, the locked minimum, and a single missed grant in the 6,000 counted cycles reads 999.83 M/s and fails.
 The frequency itself is proved by timing, not by the testbench.
 Latency stays at 5 of the allowed 8 cycles.
 
