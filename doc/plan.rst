@@ -409,7 +409,8 @@ Status and counters
 
 The sticky status bits, the drop counter, the merge counter and the grant counter live in the core domain.
 An event of one core cycle is therefore never missed by the 450 MHz clock, which reads them across the synchronous crossing.
-A write of ones to STATUS drives a clear mask in the AXI domain for one ``clk_axil`` cycle (two core cycles), and an event in the same core cycle wins over the clear.
+A write of ones to STATUS drives a clear mask in the AXI domain for one ``clk_axil`` cycle (two core cycles).
+The core clears the bits only in the first of them, against a copy of the mask one core cycle late, so a bit whose event occurs in either cycle stays set.
 
 
 Protocol models

@@ -45,7 +45,7 @@
    logic [9:0]                           starve_limit;
    logic [ENGINES-1:0]                   grant_q;
    logic                                 grant_merge_q;
-@@ -276,6 +277,7 @@
+@@ -277,6 +278,7 @@
      .block_valid     (block_valid),
      .block_entry     (block_entry),
      .snp_q_valid     (snp_q_valid),
@@ -53,7 +53,7 @@
      .snp_q_addr      (snp_q_addr),
      .rsp_q_valid     (rsp_q_valid),
      .rsp_q_id        (rsp_q_id),
-@@ -371,6 +373,7 @@
+@@ -372,6 +374,7 @@
      .axil_rresp    (axil_rresp),
      .weights       (weights),
      .data_reserve  (data_reserve),

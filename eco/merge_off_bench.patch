@@ -1,6 +1,6 @@
 --- a/tb/langur_d2h_model.sv
 +++ b/tb/langur_d2h_model.sv
-@@ -161,10 +161,17 @@
+@@ -163,10 +163,17 @@
    logic [31:0]  merge_count;
    logic [31:0]  grant_count;
  
@@ -18,7 +18,7 @@
    logic [9:0]   starve_limit;
    logic [3:0]   status_clear;
    logic         aw_full;
-@@ -282,7 +289,9 @@
+@@ -284,7 +291,9 @@
      logic [15:0]  cand_rec_hit;
      logic [D-1:0] usable_all;
      logic [D-1:0] usable;
@@ -28,7 +28,7 @@
      logic [15:0]  elig;
      logic [15:0]  starve_req;
      logic [15:0]  request;
-@@ -374,11 +383,15 @@
+@@ -376,11 +385,15 @@
      end
  
      // USABLE ENTRIES
@@ -44,7 +44,7 @@
  
      // ELIGIBILITY
      req_ok          = (req_pool != 7'd0);
-@@ -388,11 +401,13 @@
+@@ -390,11 +403,13 @@
  
      for (int e = 0; e < 16; e++) begin
        for (int k = 0; k < D; k++) begin
@@ -61,7 +61,7 @@
        starve_req[e] = elig[e] && (wait_count[e] > starve_limit);
      end
  
-@@ -415,6 +430,12 @@
+@@ -417,6 +432,12 @@
      end
      grant = grant_any ? (16'd1 << gw) : 16'd0;
  
@@ -74,7 +74,7 @@
      // FREE ENTRY FOR THE NEXT ALLOCATION
      alloc_entry = '0;
      any_free    = 1'b0;
-@@ -769,7 +790,10 @@
+@@ -776,7 +797,10 @@
        case (aw_addr)
          12'h000: weight_lo    <= (weight_lo & ~byte_mask) | (w_data & byte_mask);
          12'h004: weight_hi    <= (weight_hi & ~byte_mask) | (w_data & byte_mask);
@@ -86,7 +86,7 @@
          12'h00C: starve_limit <= (starve_limit & ~byte_mask[9:0]) | (w_data[9:0] & byte_mask[9:0]);
          default: ;
        endcase
-@@ -795,7 +819,7 @@
+@@ -802,7 +826,7 @@
      case (axil_araddr)
        12'h000: read_value = weight_lo;
        12'h004: read_value = weight_hi;
@@ -95,7 +95,7 @@
        12'h00C: read_value = {22'd0, starve_limit};
        12'h010: read_value = {28'd0, sticky};
        12'h014: read_value = {16'd0, drop_count};
-@@ -816,6 +840,7 @@
+@@ -823,6 +847,7 @@
        weight_lo       <= '0;
        weight_hi       <= '0;
        data_reserve    <= 6'd2;
@@ -229,7 +229,7 @@
      write_register(STARVE_LIMIT, 32'hffff_ffff);
      expect_register(STARVE_LIMIT, 32'h3ff);
      write_register(STARVE_LIMIT, 32'h0000_0200, 4'b0010);
-@@ -3100,6 +3149,515 @@
+@@ -3118,6 +3167,515 @@
      pass_test();
    endtask
  
@@ -745,7 +745,7 @@
    // START
    initial begin
      int seed = 1;
-@@ -3163,6 +3721,7 @@
+@@ -3181,6 +3739,7 @@
        "snoop":       test_snoop();
        "registers":   test_registers();
        "counterexamples": test_counterexamples();

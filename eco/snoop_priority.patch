@@ -1,6 +1,6 @@
 --- a/rtl/grant_arbiter.sv
 +++ b/rtl/grant_arbiter.sv
-@@ -19,6 +19,12 @@
+@@ -20,6 +20,12 @@
    input  logic                                block_valid,
    input  logic [4:0]                          block_entry,
  
@@ -13,7 +13,7 @@
    // CREDITS
    input  logic [1:0]                          crd_req_rtn_q,
    input  logic [1:0]                          crd_data_rtn_q,
-@@ -57,6 +63,8 @@
+@@ -58,6 +64,8 @@
    logic [ENGINES-1:0][9:0]              wait_count;
    logic [ENGINES-1:0]                   starving;
    logic [ENGINES-1:0]                   starve_req;
@@ -22,7 +22,7 @@
    logic [ENGINES-1:0]                   req;
  
    logic [ENGINES-1:0][ENGINES-1:0]      older;          // row engine ahead of column engine
-@@ -118,9 +126,36 @@
+@@ -119,9 +127,36 @@
    end
  
    assign starve_req = elig & starving;
@@ -60,14 +60,14 @@
    // AGE ORDER
    always_comb begin
      for (int w = 0; w < ENGINES; w++) begin
-@@ -231,6 +266,7 @@
-   grant_eligible: assert property (@(posedge clk) disable iff (rst !== 1'b0) (grant & ~elig) == '0);
-   req_pool_positive: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(req_take && req_pool == 7'd0));
-   data_pool_positive: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_take && data_spendable == 7'd0));
-+  snoop_read_no_merge: assert property (@(posedge clk) disable iff (rst !== 1'b0) u_snoop_priority.snoop_armed |-> (u_snoop_priority.snoop_read & merge_ok) == '0);
+@@ -243,6 +278,7 @@
+   grant_eligible: assert property (@(posedge clk) disable iff (checks_off) (grant & ~elig) == '0);
+   req_pool_positive: assert property (@(posedge clk) disable iff (checks_off) !(req_take && req_pool == 7'd0));
+   data_pool_positive: assert property (@(posedge clk) disable iff (checks_off) !(write_take && data_spendable == 7'd0));
++  snoop_read_no_merge: assert property (@(posedge clk) disable iff (checks_off) u_snoop_priority.snoop_armed |-> (u_snoop_priority.snoop_read & merge_ok) == '0);
  
    for (genvar e = 0; e < ENGINES; e++) begin : g_check
-     cand_onehot: assert property (@(posedge clk) disable iff (rst !== 1'b0) cand_valid[e] |-> $onehot0(cand_vec[e]));
+     cand_onehot: assert property (@(posedge clk) disable iff (checks_off) cand_valid[e] |-> $onehot0(cand_vec[e]));
 --- a/rtl/langur_d2h.sv
 +++ b/rtl/langur_d2h.sv
 @@ -159,6 +159,9 @@
@@ -80,7 +80,7 @@
  
    grant_arbiter #(
      .WINDOW_DEPTH (WINDOW_DEPTH)
-@@ -175,6 +178,10 @@
+@@ -176,6 +179,10 @@
      .attached          (attached),
      .block_valid       (block_valid),
      .block_entry       (block_entry),
@@ -91,7 +91,7 @@
      .crd_req_rtn_q     (crd_req_rtn_q),
      .crd_data_rtn_q    (crd_data_rtn_q),
      .snp_credit_unused (snp_credit_unused),
-@@ -253,7 +260,6 @@
+@@ -254,7 +261,6 @@
    logic [15:0]                          rsp_q_id;
    logic [1:0]                           rsp_q_status;
    logic                                 drop_event;
@@ -99,7 +99,7 @@
  
    merge_window #(
      .WINDOW_DEPTH (WINDOW_DEPTH)
-@@ -289,7 +295,9 @@
+@@ -290,7 +296,9 @@
      .eng_cpl_tag     (eng_cpl_tag),
      .eng_cpl_status  (eng_cpl_status),
      .drop_event      (drop_event),

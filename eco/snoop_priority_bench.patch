@@ -9,7 +9,7 @@
  
    // MERGE WINDOW
    logic [D-1:0] entry_valid;
-@@ -161,6 +163,22 @@
+@@ -163,6 +165,22 @@
    logic [31:0]  merge_count;
    logic [31:0]  grant_count;
  
@@ -32,7 +32,7 @@
    // AXI4-LITE REGISTERS
    logic [31:0]  weight_lo;
    logic [31:0]  weight_hi;
-@@ -243,6 +261,22 @@
+@@ -245,6 +263,22 @@
      end
    endfunction
  
@@ -55,7 +55,7 @@
    // CORE CYCLE
    always @(posedge clk_core) begin : core_cycle
      logic         rst_early;
-@@ -269,6 +303,11 @@
+@@ -271,6 +305,11 @@
  
      logic [D-1:0] snp_match;
      logic         snp_rec_match;
@@ -67,7 +67,7 @@
  
      logic         rsp_tracked;
      logic [4:0]   rsp_entry;
-@@ -293,7 +332,6 @@
+@@ -295,7 +334,6 @@
      logic         grant_any;
      logic [3:0]   gw;
      logic [15:0]  grant;
@@ -75,7 +75,7 @@
      logic [4:0]   alloc_entry;
      logic         any_free;
  
-@@ -354,6 +392,8 @@
+@@ -356,6 +394,8 @@
        snp_match[k] = snp_q_valid && entry_valid[k] && (entry_addr[k] == snp_q_addr);
      end
      snp_rec_match = snp_q_valid && rec_valid && (rec_addr == snp_q_addr);
@@ -84,7 +84,7 @@
  
      // RESPONSE CHECK
      rsp_tracked  = !rsp_q_id[14];
-@@ -396,24 +436,33 @@
+@@ -398,24 +438,33 @@
        starve_req[e] = elig[e] && (wait_count[e] > starve_limit);
      end
  
@@ -132,7 +132,7 @@
  
      // FREE ENTRY FOR THE NEXT ALLOCATION
      alloc_entry = '0;
-@@ -544,6 +593,40 @@
+@@ -546,6 +595,40 @@
      alloc_q     <= alloc_entry;
      any_free_q  <= any_free;
  
@@ -173,7 +173,7 @@
      // WINDOW ENTRIES
      for (int k = 0; k < D; k++) begin
        entry_valid_next   = entry_valid[k];
-@@ -705,6 +788,8 @@
+@@ -712,6 +795,8 @@
        rec_entry_q    <= '0;
        alloc_q        <= '0;
        any_free_q     <= 1'b0;
@@ -193,7 +193,7 @@
        finished = 1'b1;
        $display("BENCH PASS");
        $finish;
-@@ -3100,6 +3102,407 @@
+@@ -3118,6 +3120,407 @@
      pass_test();
    endtask
  
@@ -601,7 +601,7 @@
    // START
    initial begin
      int seed = 1;
-@@ -3163,6 +3566,7 @@
+@@ -3181,6 +3584,7 @@
        "snoop":       test_snoop();
        "registers":   test_registers();
        "counterexamples": test_counterexamples();

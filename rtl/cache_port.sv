@@ -64,6 +64,7 @@ module cache_port (
   logic d2h_clk;
   logic snp_data_ready_q;
   logic snp_data_taken_q;
+  logic [3:0] status_clear_q;                    // the clear mask one core cycle late
 
   // READY OUTPUTS
   // A ready register follows rst_early, so it is low in every cycle with rst high and can be
@@ -127,7 +128,12 @@ module cache_port (
   end
 
   // STATUS
-  // A clear and an event in the same cycle leave the bit set.
+  // The clear mask is a clk_axil register, high for two core cycles. It clears only in the first of
+  // them, so an event in either cycle leaves its bit set.
+  always_ff @(posedge clk) begin
+    status_clear_q <= status_clear;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       status_sticky <= '0;
@@ -135,7 +141,7 @@ module cache_port (
       merge_count <= '0;
       grant_count <= '0;
     end else begin
-      status_sticky <= (status_sticky & ~status_clear) | {snoop_hit_event, window_full_event, starve_event, drop_event};
+      status_sticky <= (status_sticky & ~(status_clear & ~status_clear_q)) | {snoop_hit_event, window_full_event, starve_event, drop_event};
       if (drop_event && drop_count != 16'hffff)
         drop_count <= drop_count + 16'd1;
       if (merge_event)

@@ -4,6 +4,7 @@ module grant_arbiter #(
 ) (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                scan_en,
 
   // HEADS
   input  logic [15:0]                         cand_valid,
@@ -227,13 +228,25 @@ module grant_arbiter #(
   end
 
   // CHECKS
-  grant_onehot: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(grant));
-  grant_eligible: assert property (@(posedge clk) disable iff (rst !== 1'b0) (grant & ~elig) == '0);
-  req_pool_positive: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(req_take && req_pool == 7'd0));
-  data_pool_positive: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_take && data_spendable == 7'd0));
+  // Shift scrambles the state, so the checks rest from scan enable until a core reset has acted.
+`ifndef SYNTHESIS
+  logic scrambled = 1'b0;
+  logic checks_off;
+
+  always @(posedge clk) begin
+    scrambled <= scan_en !== 1'b0 || (scrambled && rst !== 1'b1);
+  end
+
+  assign checks_off = rst !== 1'b0 || scan_en !== 1'b0 || scrambled;
+
+  grant_onehot: assert property (@(posedge clk) disable iff (checks_off) $onehot0(grant));
+  grant_eligible: assert property (@(posedge clk) disable iff (checks_off) (grant & ~elig) == '0);
+  req_pool_positive: assert property (@(posedge clk) disable iff (checks_off) !(req_take && req_pool == 7'd0));
+  data_pool_positive: assert property (@(posedge clk) disable iff (checks_off) !(write_take && data_spendable == 7'd0));
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_check
-    cand_onehot: assert property (@(posedge clk) disable iff (rst !== 1'b0) cand_valid[e] |-> $onehot0(cand_vec[e]));
+    cand_onehot: assert property (@(posedge clk) disable iff (checks_off) cand_valid[e] |-> $onehot0(cand_vec[e]));
   end
+`endif
 
 endmodule

@@ -161,7 +161,19 @@ module issue_stage (
   end
 
   // CHECKS
-  grant_q_onehot: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(grant_q));
-  merge_is_read: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(merge_valid && grant_class_q != 2'b00));
+  // Shift scrambles the state, so the checks rest from scan enable until a core reset has acted.
+`ifndef SYNTHESIS
+  logic scrambled = 1'b0;
+  logic checks_off;
+
+  always @(posedge clk) begin
+    scrambled <= scan_en !== 1'b0 || (scrambled && rst !== 1'b1);
+  end
+
+  assign checks_off = rst !== 1'b0 || scan_en !== 1'b0 || scrambled;
+
+  grant_q_onehot: assert property (@(posedge clk) disable iff (checks_off) $onehot0(grant_q));
+  merge_is_read: assert property (@(posedge clk) disable iff (checks_off) !(merge_valid && grant_class_q != 2'b00));
+`endif
 
 endmodule

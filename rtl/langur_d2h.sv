@@ -165,6 +165,7 @@ module langur_d2h #(
   ) u_arbiter (
     .clk               (clk_core),
     .rst               (rst_core),
+    .scan_en           (scan_en),
     .cand_valid        (cand_valid),
     .cand_class        (cand_class),
     .cand_vec          (cand_vec),

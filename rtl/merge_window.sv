@@ -318,6 +318,17 @@ module merge_window #(
   end
 
   // CHECKS
+  // Shift scrambles the state, so the checks rest from scan enable until a core reset has acted.
+`ifndef SYNTHESIS
+  logic scrambled = 1'b0;
+  logic checks_off;
+
+  always @(posedge clk) begin
+    scrambled <= scan_en !== 1'b0 || (scrambled && rst !== 1'b1);
+  end
+
+  assign checks_off = rst !== 1'b0 || scan_en !== 1'b0 || scrambled;
+
   function automatic logic lines_distinct();
     lines_distinct = 1'b1;
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
@@ -328,8 +339,9 @@ module merge_window #(
     end
   endfunction
 
-  one_entry_per_line: assert property (@(posedge clk) disable iff (rst !== 1'b0) lines_distinct());
-  alloc_free_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rec_valid && |(load & valid)));
-  merge_valid_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(merge_valid && |(attach & ~valid)));
+  one_entry_per_line: assert property (@(posedge clk) disable iff (checks_off) lines_distinct());
+  alloc_free_entry: assert property (@(posedge clk) disable iff (checks_off) !(rec_valid && |(load & valid)));
+  merge_valid_entry: assert property (@(posedge clk) disable iff (checks_off) !(merge_valid && |(attach & ~valid)));
+`endif
 
 endmodule

@@ -157,6 +157,8 @@ module langur_d2h_model #(
 
   // STATUS
   logic [3:0]   sticky;                       // dropped, starvation, window full, snoop hit
+  logic [3:0]   status_clear_seen = '0;       // the clear mask in the previous core cycle
+  longint       clear_races       = 0;        // events in the first core cycle of a clear, for the testbench
   logic [15:0]  drop_count;
   logic [31:0]  merge_count;
   logic [31:0]  grant_count;
@@ -654,8 +656,13 @@ module langur_d2h_model #(
     drop_count  <= (rsp_drop && (drop_count != 16'hffff)) ? drop_count + 16'd1 : drop_count;
     merge_count <= merge_count + 32'(issue_merge);
     grant_count <= grant_count + 32'(grant_q_any);
-    sticky      <= (sticky & ~status_clear)
+    // A clear acts in the first core cycle of its clk_axil cycle, so an event in either of the two keeps its bit.
+    sticky      <= (sticky & ~(status_clear & ~status_clear_seen))
                    | {snp_rec_match || (|snp_match), window_full_event, |starve_req, rsp_drop};
+    status_clear_seen <= status_clear;
+    if ((status_clear & ~status_clear_seen & {snp_rec_match || (|snp_match), window_full_event, |starve_req, rsp_drop}) != 4'd0) begin
+      clear_races <= clear_races + 1;
+    end
 
     // EPOCH
     epoch_offset <= epoch_offset_now;

@@ -2656,6 +2656,24 @@ module langur_d2h_tb;
       expect_register(STATUS, 0);
     end
 
+    // a STATUS clear against a dropped response in each core cycle around it
+    for (int offset = 0; offset < 12; offset++) begin
+      bogus             = '{default: 0};
+      bogus.id          = 16'h001f;
+      bogus.status      = 2'b10;
+      bogus.due         = cycle + 1 + offset;
+      bogus.expect_drop = 1'b1;
+      host_late.push_back(bogus);
+      write_register(STATUS, 32'h1);
+      wait_until(bogus.due + 8);
+      read_register(STATUS, data);
+    end
+    if (model.clear_races == 0) begin
+      fail("no dropped response fell in the first core cycle of a STATUS clear");
+    end
+    write_register(STATUS, 32'h1);
+    expect_register(STATUS, 0);
+
     // snoop hits on both core phases
     response_hold = 1'b1;
     line = fresh_line();
