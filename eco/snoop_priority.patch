@@ -60,7 +60,7 @@
    // AGE ORDER
    always_comb begin
      for (int w = 0; w < ENGINES; w++) begin
-@@ -243,6 +278,7 @@
+@@ -247,6 +282,7 @@
    grant_eligible: assert property (@(posedge clk) disable iff (checks_off) (grant & ~elig) == '0);
    req_pool_positive: assert property (@(posedge clk) disable iff (checks_off) !(req_take && req_pool == 7'd0));
    data_pool_positive: assert property (@(posedge clk) disable iff (checks_off) !(write_take && data_spendable == 7'd0));

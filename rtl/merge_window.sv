@@ -319,12 +319,16 @@ module merge_window #(
 
   // CHECKS
   // Shift scrambles the state, so the checks rest from scan enable until a core reset has acted.
+  // The flag clears one edge after the reset's first edge, because a reset of a single edge has
+  // already fallen when that edge's check reads the scrambled state.
 `ifndef SYNTHESIS
   logic scrambled = 1'b0;
+  logic reset_seen = 1'b0;
   logic checks_off;
 
   always @(posedge clk) begin
-    scrambled <= scan_en !== 1'b0 || (scrambled && rst !== 1'b1);
+    reset_seen <= rst === 1'b1;
+    scrambled <= scan_en !== 1'b0 || (scrambled && !reset_seen);
   end
 
   assign checks_off = rst !== 1'b0 || scan_en !== 1'b0 || scrambled;
