@@ -142,7 +142,7 @@ CI_DEF ?= $(SYNTH_NETLIST)
 
 # The parts are independent, and .ci/run starts them side by side with make -j. The layout is
 # listed first because synthesis, layout and the early run make the longest chain.
-ci: $(CI_LAYOUT) ci-proof bench bench-eco regress-ci $(if $(GRADE),,ci-grades)
+ci: $(CI_LAYOUT) ci-proof bench bench-eco check-shift-rtl check-shift-eco check-shift-cases regress-ci $(if $(GRADE),,ci-grades)
 
 # Every other grade's base: its lock, design and bench checks, its flow through placement with the
 # floorplan and scan check, and its equivalence proof and early run, in a make of its own. Those
@@ -180,10 +180,10 @@ ci: VERILATOR_FLAGS += $(CI_VERILATOR_FLAGS)
 SIGNOFF_BUILD += kit synth equiv final-checks
 SIGNOFF_CONFIGS += $(SIGNOFF_CONFIG)
 
-# The project's own checks on the final netlist: scan flush, four-state reset and SLVT share
+# The project's own checks on the final netlist: scan flush, four-state reset, shift and SLVT share
 .PHONY: final-checks
 final-checks: $(PNR_DIR)/final.v
-	$(MAKE) check-scan check-reset check-slvt CHECK_NETLIST=$(PNR_DIR)/final.v SLVT_LIMIT=$(BASE_SLVT_LIMIT)
+	$(MAKE) check-scan check-reset check-shift check-slvt CHECK_NETLIST=$(PNR_DIR)/final.v SLVT_LIMIT=$(BASE_SLVT_LIMIT)
 
 SIGNOFF_FLAGS ?= -j 8
 

@@ -66,9 +66,13 @@ include eco/layout.mk
 # The revision's lock, design and bench checks on its patched RTL and bench
 ECO_CI_CHECKS ?= lock,design,bench
 
-.PHONY: bench-eco
+.PHONY: bench-eco check-shift-eco
 bench-eco: eco-rtl eco-tb
 	$(SIGNOFF) run signoff/$(GRADE_NAME)_eco.toml --only $(ECO_CI_CHECKS) --out $(BUILD)/signoff/eco_bench_ci
+
+# The shift check on the patched RTL
+check-shift-eco: eco-rtl
+	$(MAKE) check-shift-rtl SHIFT_RTL="$(ECO_RTL)" SHIFT_NAME=eco_rtl
 
 # The 1.0 GHz grade's merge-off revision
 ifeq ($(GRADE),1ghz)

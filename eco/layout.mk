@@ -101,8 +101,9 @@ eco-checks: $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/final.v $(ECO_PNR_DIR)/scan_
 	  scripts/check_floorplan.tcl > $(ECO_PNR_DIR)/logs/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E "^(pass|FAIL|floorplan check)" $(ECO_PNR_DIR)/logs/check_floorplan.log; \
 	  grep -q "^floorplan check: 0 failures" $(ECO_PNR_DIR)/logs/check_floorplan.log && [ $$status -eq 0 ]
-	$(MAKE) check-scan check-reset-netlist check-slvt CHECK_NETLIST=$(ECO_PNR_DIR)/final.v \
+	$(MAKE) check-scan check-reset-netlist check-shift-netlist check-slvt CHECK_NETLIST=$(ECO_PNR_DIR)/final.v \
 	  CHECK_CHAINS=$(ECO_PNR_DIR)/scan_chains.txt CHECK_SPARES=$(ECO_CHECK_SPARES)
+	$(MAKE) check-shift-eco
 	python3 eco/check_unchanged.py $(PNR_DIR)/final.def $(ECO_PNR_DIR)/final.def
 	@python3 tests/cases/eco_macro_moved.py $(ECO_PNR_DIR)/final.def $(CASES_DIR)/eco_macro_moved
 	$(call expect_failure,eco_macro_moved,python3 eco/check_unchanged.py $(PNR_DIR)/final.def \

@@ -57,7 +57,12 @@ METAL_CI_CHECKS ?= lock,design,bench
 bench-metal: metal-rtl metal-tb
 	$(SIGNOFF) run signoff/$(GRADE_NAME)_metal.toml --only $(METAL_CI_CHECKS) --out $(BUILD)/signoff/metal_bench_ci
 
-bench: bench-metal
+bench: bench-metal check-shift-metal
+
+# The shift check on the patched RTL
+.PHONY: check-shift-metal
+check-shift-metal: metal-rtl
+	$(MAKE) check-shift-rtl SHIFT_RTL="$(METAL_RTL)" SHIFT_NAME=metal_rtl
 
 # PATCH
 # The cuts and cones that make the routed base compute the reference netlist's functions
@@ -156,8 +161,9 @@ metal-checks: $(METAL_PNR_DIR)/final.def $(METAL_PNR_DIR)/final.v $(METAL_PNR_DI
 	  scripts/check_floorplan.tcl > $(METAL_PNR_DIR)/logs/check_floorplan.log 2>&1; status=$$?; \
 	  grep -E "^(pass|FAIL|floorplan check)" $(METAL_PNR_DIR)/logs/check_floorplan.log; \
 	  grep -q "^floorplan check: 0 failures" $(METAL_PNR_DIR)/logs/check_floorplan.log && [ $$status -eq 0 ]
-	$(MAKE) check-scan check-reset-netlist check-slvt CHECK_NETLIST=$(METAL_PNR_DIR)/final.v \
+	$(MAKE) check-scan check-reset-netlist check-shift-netlist check-slvt CHECK_NETLIST=$(METAL_PNR_DIR)/final.v \
 	  CHECK_CHAINS=$(METAL_PNR_DIR)/scan_chains.txt CHECK_SPARES=$(METAL_CHECK_SPARES)
+	$(MAKE) check-shift-metal
 	python3 eco/check_unchanged.py $(PNR_DIR)/final.def $(METAL_PNR_DIR)/final.def
 	$(MAKE) mask-report MASK_BASE=$(PNR_DIR)/final.gds MASK_REVISION=$(METAL_PNR_DIR)/final.gds \
 	  MASK_REPORT=$(METAL_PNR_DIR)/reports/mask_report.txt

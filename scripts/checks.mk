@@ -30,6 +30,23 @@ check-reset-netlist:
 check-slvt:
 	scripts/slvt_share $(CHECK_NETLIST) --limit $(SLVT_LIMIT)
 
+# SHIFT CHECK
+# Reads held in the window and requests waiting at the heads during a scan shift with random data,
+# then both resets and traffic against the reference model. SHIFT_RTL may name other RTL files, for
+# example a copy from before a change.
+SHIFT_RTL ?= $(RTL)
+SHIFT_NAME ?= rtl
+
+.PHONY: check-shift check-shift-rtl check-shift-netlist
+
+check-shift: check-shift-rtl check-shift-netlist
+
+check-shift-rtl:
+	$(CHECK_ENV) scripts/shift_check --rtl $(SHIFT_RTL) --work $(BUILD)/checks/shift/$(SHIFT_NAME)
+
+check-shift-netlist:
+	$(CHECK_ENV) scripts/shift_check --netlist $(CHECK_NETLIST) --work build/checks/shift/$(CHECK_NAME) $(SPARE_OPTION)
+
 # POWER BY GROUP
 # Sign-off's TT workload power of the final layout, split by group from the files of the last
 # sign-off run. It reads them as they stand and never rebuilds the layout.
@@ -96,6 +113,16 @@ check-spare-cases:
 	  $(CHECK_CHAINS) --spares $(CHECK_SPARES) --work $(CASES_DIR)/spare_flop_clocked/run,^FAIL spare .*: pin CLK is on)
 	$(call expect_failure,spare_flop_clocked_reset,scripts/reset_check --netlist $(CASES_DIR)/spare_flop_clocked/netlist.v \
 	  --spares $(CHECK_SPARES) --work $(CASES_DIR)/spare_flop_clocked/reset,^FAIL spare .*: pin CLK is on)
+
+# An RTL copy whose checks rest only while the core is in reset must stop in the shift.
+check-cases: check-shift-cases
+
+.PHONY: check-shift-cases
+check-shift-cases:
+	@python3 tests/cases/shift_checks_reset_only_rtl.py . $(CASES_DIR)/shift_checks_reset_only_rtl
+	$(call expect_failure,shift_checks_reset_only_rtl,scripts/shift_check \
+	  --rtl $(addprefix $(CASES_DIR)/shift_checks_reset_only_rtl/,$(RTL)) \
+	  --work $(CASES_DIR)/shift_checks_reset_only_rtl/run,assertion one_entry_per_line)
 
 # HOLD CHANGE
 # Per-endpoint hold slack of the base and the revision, each with its own sign-off parasitics, and
