@@ -44,6 +44,11 @@ $(ECO_CARRY_DIR)/edits.tcl: $(BUILD)/stamps/eco-carry
 # The routed base is read, the carried cells are placed and repaired with every base cell locked,
 # and the nets that changed are routed again. Fill, netlist and GDS follow as in the base flow.
 ECO_PNR_DIR = $(ECO_DIR)/pnr
+
+# The new cells start inside the base's arbiter region, which the base holds below the average
+# density for them. Left at their inputs' centre they stretch the region west into the head stages
+# and fill it above the average.
+ECO_ARBITER_REGION = 1
 ECO_PNR_ENV = BASE_DIR=$(PNR_DIR) EDITS=$(ECO_CARRY_DIR)/edits.tcl PNR_DIR=$(ECO_PNR_DIR) SDC=$(PNR_SDC) \
   PNR_OPTIONS=$(PNR_OPTIONS)$(if $(GRADE_SETTINGS), GRADE_SETTINGS=$(GRADE_SETTINGS))$(if $(ECO_ARBITER_REGION), ECO_ARBITER_REGION=1)
 ECO_PNR_COMMON = $(PNR_COMMON) eco/settings.tcl

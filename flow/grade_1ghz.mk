@@ -16,8 +16,3 @@ CORE_PERIOD_PS = 1000
 # Synthesis at 1.0 ns moved the heads' candidate signals about 330 ps into the cycle, where the
 # wrapper's fixed arrivals take 120 ps, so the wrapper is synthesized against the base's own.
 ECO_MEASURED_ARRIVALS = 1
-
-# The revision's new cells start inside the base's arbiter region, which the base holds below the
-# average density for them; left at their inputs' centre they stretched the region west into the
-# head stages and filled it above the average.
-ECO_ARBITER_REGION = 1

@@ -67,7 +67,7 @@ set m8_m9_rc {M8 8.4e-3 M9 8.9e-3}     ;# kohm per um as in setRC.tcl, which lea
 # PLACEMENT
 set place_density 0.60
 set arbiter_cells {u_arbiter*}         ;# grant arbiter, held below the average density for the late change
-set arbiter_padding 3                  ;# sites on each side of every arbiter cell
+set arbiter_padding 4                  ;# sites on each side of every arbiter cell
 set loop_slvt_slack {}                 ;# ps below which the loop's cells go to SLVT, none here
 
 # SPARE CELLS

@@ -9,10 +9,6 @@ set scan_chain_file $pnr_dir/scan_chains.txt
 set pin_source [setting_from_env PIN_SOURCE build/pnr/floorplan.def]
 
 # PLACEMENT
-# At 1.0 GHz the repairs size and buffer the arbiter's cells more, and with 3 sites of padding its
-# region ended at 54.3% against 53.4% on average. With 5 the stage's wires grew and it kept 98.4 ps
-# routed against 127.1 ps with 4.
-set arbiter_padding 4
 # After placement every cell on a path into the override stage with less than this slack at SS
 # becomes SLVT, within the base's share.
 set loop_slvt_slack 100
