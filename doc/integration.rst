@@ -21,7 +21,7 @@ Two revisions of the block ship, and the chip takes one of them.
      - Made from
    * - Base
      - As the Langur-D2H specification states: the grant goes by starvation, then age order.
-     - The frozen RTL, through the whole layout flow (``build/pnr``).
+     - The RTL, through the whole layout flow (``build/pnr``).
    * - Snoop priority
      - After a host snoop blocks merging on a line, the lowest-numbered engine whose head reads that line wins the next grant, once, ahead of age order (the snoop-priority revision's note).
      - An ECO on the base's routed database (``build/eco/pnr``): 274 cells added, none moved.

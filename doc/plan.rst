@@ -725,7 +725,7 @@ Other limits
 ===================
 
 The chip's faster part runs this block with ``clk_core`` at 1.0 GHz.
-We build that grade, ``1ghz``, from the same frozen RTL and snoop-priority patch, on the outline, pins, macro placement, power grid and scan ports of the 900 MHz grade, which stays as released.
+We build that grade, ``1ghz``, from the same RTL and snoop-priority patch, on the outline, pins, macro placement, power grid and scan ports of the 900 MHz grade.
 Both revisions are made and signed off in the new grade under its own locked limits.
 
 Clocks at 1.0 GHz
@@ -869,8 +869,8 @@ A trial of it is synthesized against the base RTL before netlist freeze and must
 Figures set at RTL freeze
 =========================
 
-The RTL is frozen at commit 51af1fd.
-From then on an RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 51af1fd, and its last change is commit 9543179.
+An RTL change needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1
