@@ -160,7 +160,7 @@ commit 27f4f94) and its hold-repair report (run hold-2), see ``runs/hold_repair.
    * - DR-17
      - The revision's moved-cells goal counts 2% of the old base's 65,038 cells, so a revision that moves 1,250 cells on a base of about 61,000 passes sign-off and breaks the requirement
      - moderate
-     - The goal is 2% of the new base's 61,123 placed cells, taps and macros left out: 1,222
+     - The goal is 2% of the present base's placed cells, taps and macros left out: 1,185 of 59,278
      - ``signoff/langur_d2h_eco.toml`` and the revision's goals check in sign-off
    * - DR-18
      - The floorplan and scan check read the detail-placed DEF against a chain file that the restitch after the tree rewrites, so a chain whose length moved fails, while the shipped chains are checked only by the scan flush

@@ -78,7 +78,7 @@ reason = "the six flops of the new rule hang on existing clock leaves of clk_cor
 figure = "cells_added"
 max = 300
 
-# 2% of the 61,854 placed instances of the 1.0 GHz spare base, taps, fillers and macros left out
+# 2% of the 61,814 placed instances of the 1.0 GHz spare base, taps, fillers and macros left out
 [[goal]]
 figure = "cells_moved"
-max = 1237
+max = 1236

@@ -78,7 +78,7 @@ reason = "the six flops of the new rule hang on existing clock leaves of clk_cor
 figure = "cells_added"
 max = 300
 
-# 2% of the 61,123 placed instances of the base, taps and macros left out (release 1.1 layout)
+# 2% of the 59,278 placed instances of the base, taps and macros left out
 [[goal]]
 figure = "cells_moved"
-max = 1222
+max = 1185
