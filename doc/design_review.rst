@@ -246,7 +246,7 @@ sign-off runs.
      - An 80 ps share of the override stage is below the revision's measured need (85.0 ps on release 1.2's base), and spare clusters in the arbiter's region take sites that its new cells used
      - serious
      - The stage is judged at 110 ps at SS in the spare base. Aimed at 110 ps the repairs kept 109.5 ps routed (layout-spare-1), so they aim at 115 ps
-     - ``make GRADE=1ghz loop-report-routed``: 112.4 ps routed on layout-spare-2, no group below 110 ps. On it the snoop-priority revision adds 279 cells, moves 2 and uses at most 88.3 ps of the stage (eco-spare-4), and signs off in signoff-12
+     - ``make GRADE=1ghz loop-report-routed``: 126.2 ps routed on layout-spare-3, no group below 110 ps. On it the snoop-priority revision adds 285 cells, moves none and uses at most 106.2 ps of the stage (eco-spare-5), and signs off in signoff-13
    * - DR-27
      - The MERGE_OFF flop on a leaf chosen by distance alone loses its write clock gate, so a W beat ahead of its AW or a write to another register loads the bit
      - serious

@@ -24,7 +24,7 @@ Two revisions of the block ship, and the chip takes one of them.
      - The RTL, through the whole layout flow (``build/pnr``).
    * - Snoop priority
      - After a host snoop blocks merging on a line, the lowest-numbered engine whose head reads that line wins the next grant, once, ahead of age order (the snoop-priority revision's note).
-     - An ECO on the base's routed database (``build/eco/pnr``): 274 cells added, none moved.
+     - An ECO on the base's routed database (``build/eco/pnr``): 243 cells added at 900 MHz and 285 at 1.0 GHz, none moved.
 
 The rule awaits the host vendor's interoperability approval, which is why both revisions exist.
 The two are alike at the ports: the same port list, pin shapes and places, outline, power straps, port budgets, drivers, loads and clocks, so either drops into the same place in the chip.

@@ -38,6 +38,140 @@ The runs are rows of ``runs.rst``.
    * - 1.3, 1.0 GHz
      - merge off
      - 33e8717ee8863473c3361948a626759bddaeeb0e8e96b44726b8108e87bea33e
+   * - 1.4, 900 MHz
+     - base
+     - 86a060e47e5bb29d9d07c677dee42c83649ffd4a091b66cb471fcfce842d94e6
+   * - 1.4, 900 MHz
+     - snoop priority
+     - 0da1c38736e6b04020fc030a820e66ac1a268bc1c5d392c278e16309ed39288a
+   * - 1.4, 1.0 GHz
+     - base, with spare cells
+     - 28a44c0946ed780bfcc5447fccf03548174acb8bb3f56b95081f83a3a2ff71e8
+   * - 1.4, 1.0 GHz
+     - snoop priority
+     - 0630370bb3968b2e3386078dfa35e10f6822db506d92b6930b628fe408c271a9
+   * - 1.4, 1.0 GHz
+     - merge off
+     - a7f3be9a54b3cd52745ab334b9bdf50d28167a47119e65a0d368fbaa056eacbc
+
+Release 1.4
+-----------
+
+Release 1.4 is commit f8e8ea2: the code of 09d0e78, which signoff-13 ran, with the ``runs/signoff.csv``
+that signoff-13 wrote. It mends two defects of the RTL, so every layout of both grades is made again
+from the mended RTL by the same flow; the revisions are made on the new bases as before.
+
+The two defects
+~~~~~~~~~~~~~~~
+
+A STATUS clear lost an event of its first core cycle. The clear mask is a ``clk_axil`` register and
+stays high for two core cycles, and the sticky bits took ``(sticky & ~clear) | events`` in both, so
+the second cycle cleared what an event had set in the first. The locked testbench's ``test=registers``
+now puts a dropped response in each core cycle around a clear. On the previous RTL (9c86974) it
+failed in sign-off's bench check (bench-pre-1)::
+
+   FAIL  bench        14 of 15 items passed, 45 s
+           fail run/test=registers: BENCH FAIL: registers: cycle 630: axil_rdata differs from the
+           reference model: design 0, model 1
+
+The core now clears only in the first cycle of the mask, against a copy of it one core cycle late
+(``status_clear_q``, four flops, 4c8a129). Lock, design and bench then passed on the 900 MHz base,
+its snoop-priority revision and the merge-off revision's patched RTL.
+
+The RTL's concurrent assertions were disabled by the core reset alone, so they fired in shift mode,
+where every clock gate is open and the state is scrambled by design. Each is now disabled while
+``scan_en`` is 1 and until a core reset has acted, by a flag that only simulation sees. The shift
+check (``make check-shift``, ``tb/shift/shift_check_tb.sv``) holds reads in the window and requests at
+the heads, shifts with random scan data, applies both resets in four orders and then compares every
+output with the reference model (shift-1):
+
+============  ==========================================================================
+RTL           Shift check
+============  ==========================================================================
+9c86974       FAIL: ``one_entry_per_line`` 243 times, first at the edge that ends the
+              cycle in which ``scan_en`` rose; ``cand_onehot`` and ``merge_valid_entry`` follow
+4c8a129       FAIL: ``cand_onehot`` once, after a core reset of one edge (shift 11, seeds
+              1 to 14)
+9543179       pass: 12 of 12 shifts, 198 requests completed, 0 failures, on the base RTL and
+              on both revisions' patched RTL
+============  ==========================================================================
+
+The failure at 4c8a129 came from a reset that a single edge samples. That edge loads the reset
+values and ends the reset, so the flag cleared at it while the edge's check still read the scrambled
+state; the flag now clears one edge later (9543179). The synthesized logic is that of 4c8a129.
+
+The layouts
+~~~~~~~~~~~
+
+The 900 MHz base of the mended RTL (layout-8) placed its arbiter region at the average density, and
+the floorplan check failed on it, as on its revision (eco-9), whose new cells pulled the region west::
+
+   FAIL arbiter: arbiter region (150,59 to 180,122 um) is 53.9% full, not below the average 53.9%
+   FAIL arbiter: arbiter region (144,59 to 180,122 um) is 57.1% full, not below the average 54.0%
+
+Both are the causes that the 1.0 GHz grade met in release 1.2, so its two settings now serve both
+grades: four sites of padding on each side of every arbiter cell, and the revision's new cells
+started inside the base's arbiter region (99a5b2d). The 1.0 GHz layouts did not change with this, and
+their final DEFs are equal before and after it.
+
+=========================  ===================  ===================  ====================
+900 MHz base               layout-8, 3 sites    layout-9, 4 sites    limit
+=========================  ===================  ===================  ====================
+Arbiter region             53.9% (53.9% mean)   46.7% (53.4% mean)   below the mean
+Setup at post-route, SS    +129.6 ps            +137.8 ps            0
+Override stage, routed     130.8 ps             137.8 ps             110 ps
+Revision's arbiter region  57.1% (54.0% mean)   48.8% (53.6% mean)   below the mean
+=========================  ===================  ===================  ====================
+
+The revisions' moved-cells goals count 2% of the new bases' placed instances, taps and macros left
+out: 1,185 of 59,278 at 900 MHz and 1,236 of 61,814 at 1.0 GHz (09d0e78). The merge-off revision maps
+its patch onto the new 1.0 GHz base as before: 21 base pins are cut, 15 spare gates are used, and
+MERGE_OFF is ``spare_69_dff_0``. 358 endpoints of its fan-out never differed in the patterns, as in
+release 1.3.
+
+One sign-off of all five (signoff-13)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clean checkout of 09d0e78 with an empty build folder, one ``make -j 2 signoff
+SIGNOFF_FLAGS="-j 7 --record"`` rebuilt every layout to GDS, ran the project's own checks on all five
+final layouts and started the sign-off command on the five configurations (06:54 to 08:51 UTC). Every
+final DEF equals that of the run named in the targets table. The own checks passed: the floorplan and
+scan check on all five (0 failures), the scan flush of all 8 chains, the four-state reset and the
+shift check on every final netlist, the shift check on the RTL of all three revisions, the SLVT share
+(3.5%, 3.6%, 17.5%, 17.7% and 17.5%), the unchanged macros, pins, outline and grid of every revision
+with their spoiled case, and the merge-off revision's mask report (only M1 to M7 and V1 to V6 differ).
+
+The kernel's out-of-memory killer stopped both snoop-priority runs between 07:21 and 07:28 UTC, while
+two sign-off runs of the working build and the grant-trace regression shared the machine's 47 GB.
+The make therefore failed. Both ran again alone in the same checkout with the same command line
+(``signoff run CONFIG -j 7 --record``); the 900 MHz one was killed once more at 08:21, beside two
+other sign-off runs, and its third run used ``-j 3``. The verdicts::
+
+   SIGNOFF PASS langur_d2h: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS langur_d2h_1ghz_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS langur_d2h_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS langur_d2h_1ghz_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS langur_d2h_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The record check is not applicable under ``--record``, which wrote the rows of ``runs/signoff.csv``.
+Against release 1.3's rows, the sign-off runs of the working build at 99a5b2d (judge-1 to judge-3)
+had failed only the record check, on setup slack (900 MHz base +149.4 against +119.4 ps, revision
++56.3 against +87.5 ps, 1.0 GHz base +126.4 against +96.1 ps) and on the 1.0 GHz base's wire length.
+
+Grant trace and CI
+~~~~~~~~~~~~~~~~~~
+
+``make regress`` passed on the 900 MHz layouts (grant-trace-6, 99a5b2d): 352 of 352 runs, every
+trace equal to the model's, and the two revisions' traces equal wherever the priority did not act.
+``make regress`` reads the 900 MHz netlists whatever the grade, so the 1.0 GHz run named its own
+(``REGRESS_BASE_NETLIST``, ``REGRESS_ECO_NETLIST``) and ran 10 random and 1 workload seed on the RTL,
+whose traces are those of the 900 MHz run. Its first try (grant-trace-7) failed 10 of its 22 netlist
+runs, every one on the 300 s time-out, beside the sign-off runs and CI; with a time-out of 1,200 s
+all 55 runs passed and all five comparisons with them (grant-trace-8). ``make GRADE=1ghz
+metal-regress`` then passed 22 of 22 runs, the merge-off netlist's trace equal to the base's in all
+11 (metal-regress-2).
+
+CI passed on a clean checkout of 09d0e78 in 9 minutes 13 seconds beside signoff-13 (ci-6).
 
 Release 1.3
 -----------

@@ -1088,3 +1088,183 @@ named in the last column gives the cause and the fix.
      - 0
      - 264 cells added, 0 moved
      - ``releases.rst``
+   * - bench-pre-1
+     - 9c86974
+     - signoff --only bench with the new locked testbench: FAIL on test=registers
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - ``releases.rst``
+   * - shift-1
+     - 9c86974, 4c8a129, 9543179
+     - shift check on the RTL: FAIL (one_entry_per_line), FAIL (cand_onehot after a one-edge reset), pass
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - ``releases.rst``
+   * - layout-8
+     - 4c8a129
+     - 900 MHz base to GDS, 3 sites of arbiter padding; arbiter region at the mean (FAIL)
+     - +129.6 (flow's extraction); override stage 130.8
+     - 0
+     - not read
+     - none at the end
+     - 0 router violations
+     - 12,759
+     - ``releases.rst``
+   * - eco-9
+     - 4c8a129
+     - 900 MHz revision on layout-8; arbiter region 57.1% against 54.0% (FAIL)
+     - +25.6 (flow's extraction)
+     - 0
+     - -1.2 at FF before routing
+     - none at the end
+     - 0 router violations
+     - 238 cells added
+     - ``releases.rst``
+   * - layout-9
+     - 99a5b2d
+     - 900 MHz base to GDS, 4 sites of arbiter padding; arbiter region 46.7% against 53.4%
+     - +137.8 (flow's extraction); override stage 137.8
+     - 0
+     - +6.1 at FF
+     - none at the end
+     - 0 router violations
+     - 12,681
+     - ``releases.rst``
+   * - eco-10
+     - 99a5b2d
+     - 900 MHz revision on layout-9; arbiter region 48.8% against 53.6%; override stage 48.2
+     - +29.2 (flow's extraction)
+     - 0
+     - +6.1 at FF
+     - none at the end
+     - 0 router violations
+     - 243 cells added, 0 by repair
+     - ``releases.rst``
+   * - layout-spare-3
+     - 4c8a129, equal DEF at 99a5b2d
+     - 1.0 GHz spare base to GDS; arbiter region 48.2% against 53.9%
+     - +125.0 (flow's extraction); override stage 126.2
+     - 0
+     - +6.1 at FF
+     - none at the end
+     - 0 router violations
+     - 12,771
+     - ``releases.rst``
+   * - eco-spare-5
+     - 4c8a129, equal DEF at 99a5b2d
+     - 1.0 GHz revision on layout-spare-3; override stage 20.0
+     - +20.0 (flow's extraction)
+     - 0
+     - +6.2 at FF
+     - none at the end
+     - 0 router violations
+     - 285 cells added (31 by setup repair), 0 moved
+     - ``releases.rst``
+   * - metal-2
+     - 4c8a129, equal DEF at 99a5b2d
+     - merge-off revision in metal on layout-spare-3; override stage 44.7
+     - +44.7 (flow's extraction)
+     - 0
+     - +6.1 at FF
+     - none at the end
+     - 0 router violations
+     - 0 cells added, 15 spare gates and 1 spare flop used
+     - ``releases.rst``
+   * - judge-1 to judge-3
+     - 99a5b2d
+     - signoff run on layout-9, eco-10 and layout-spare-3: every check passed but the record, whose setup figures moved
+     - +149.4, +56.3, +126.4
+     - 0
+     - +4.1, +4.2, +4.3 at FF
+     - none
+     - 0
+     - TT power 46.21, 46.24, 51.41 mW
+     - ``releases.rst``
+   * - hold-3, hold-1ghz-2
+     - 99a5b2d
+     - hold-repair report of layout-9 and layout-spare-3 at FF
+     - not read
+     - not read
+     - as the layouts
+     - none
+     - 0
+     - 1,816 cells, 121.7 um2; 2,387 cells, 159.2 um2
+     - ``releases.rst``
+   * - grant-trace-6
+     - 99a5b2d
+     - make regress on layout-9 and eco-10: 352 of 352 runs
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0
+     - not read
+     - ``releases.rst``
+   * - grant-trace-7
+     - 99a5b2d
+     - 1.0 GHz regress on its own netlists: 45 of 55, the 10 failures all on the 300 s time-out
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0
+     - not read
+     - ``releases.rst``
+   * - grant-trace-8
+     - 99a5b2d
+     - grant-trace-7 again with a 1,200 s time-out: 55 of 55
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0
+     - not read
+     - ``releases.rst``
+   * - metal-regress-2
+     - 99a5b2d
+     - merge-off netlist against the base's: 22 of 22 runs, 11 traces equal
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0
+     - not read
+     - ``releases.rst``
+   * - ci-6
+     - 09d0e78
+     - .ci/run on a clean checkout: passed in 9 min 13 s
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0
+     - not read
+     - ``releases.rst``
+   * - judge-4, judge-5
+     - 99a5b2d
+     - signoff run on eco-spare-5 and metal-2 in the working build: stopped for memory; judge-4 had failed design, since that build lacked the revision's bench copy
+     - not read
+     - not read
+     - not read
+     - none
+     - 0
+     - not read
+     - ``releases.rst``
+   * - signoff-13
+     - 09d0e78
+     - clean-checkout make -j 2 signoff with --record: SIGNOFF PASS on all five, the two snoop-priority runs again after the out-of-memory killer stopped them
+     - +149.4, +56.3, +126.4, +30.2, +58.2
+     - 0
+     - +4.1, +4.2, +4.3, +4.2, +4.3 at FF
+     - none
+     - 0
+     - 243 and 285 cells added, 0 moved
+     - ``releases.rst``
