@@ -158,6 +158,25 @@ Against release 1.3's rows, the sign-off runs of the working build at 99a5b2d (j
 had failed only the record check, on setup slack (900 MHz base +149.4 against +119.4 ps, revision
 +56.3 against +87.5 ps, 1.0 GHz base +126.4 against +96.1 ps) and on the 1.0 GHz base's wire length.
 
+Release runs (release-19 to release-23)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a clean checkout of f8e8ea2 whose build folder is signoff-13's, ``signoff run --release`` ran on
+each configuration with its own output folder, three and then two side by side to stay clear of the
+out-of-memory killer.
+
+=============  ============================  =======  ==========  ===================================
+Run            Configuration                 Threads  Start UTC   Minutes, verdict
+=============  ============================  =======  ==========  ===================================
+release-19     ``langur_d2h``                4        09:39:16    28, SIGNOFF PASS, 29 passed
+release-20     ``langur_d2h_1ghz``           4        09:39:16    38, SIGNOFF PASS, 29 passed
+release-21     ``langur_d2h_1ghz_metal``     4        09:39:16    31, SIGNOFF PASS, 30 passed
+release-22     ``langur_d2h_eco``            6        10:33       running
+release-23     ``langur_d2h_1ghz_eco``       6        10:33       running
+=============  ============================  =======  ==========  ===================================
+
+The record check of release-19 to release-21 passed 17 of 17 items against ``runs/signoff.csv``.
+
 Grant trace and CI
 ~~~~~~~~~~~~~~~~~~
 

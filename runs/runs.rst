@@ -1268,3 +1268,33 @@ named in the last column gives the cause and the fix.
      - 0
      - 243 and 285 cells added, 0 moved
      - ``releases.rst``
+   * - release-19
+     - f8e8ea2
+     - signoff run --release on langur_d2h: SIGNOFF PASS, 29 checks, record 17 of 17
+     - within the record
+     - 0
+     - within the record
+     - none
+     - 0
+     - as signoff-13
+     - ``releases.rst``
+   * - release-20
+     - f8e8ea2
+     - signoff run --release on langur_d2h_1ghz: SIGNOFF PASS, 29 checks, record 17 of 17
+     - within the record
+     - 0
+     - within the record
+     - none
+     - 0
+     - as signoff-13
+     - ``releases.rst``
+   * - release-21
+     - f8e8ea2
+     - signoff run --release on langur_d2h_1ghz_metal: SIGNOFF PASS, 30 checks, record 17 of 17
+     - within the record
+     - 0
+     - within the record
+     - none
+     - 0
+     - as signoff-13
+     - ``releases.rst``
