@@ -171,11 +171,12 @@ Run            Configuration                 Threads  Start UTC   Minutes, verdi
 release-19     ``langur_d2h``                4        09:39:16    28, SIGNOFF PASS, 29 passed
 release-20     ``langur_d2h_1ghz``           4        09:39:16    38, SIGNOFF PASS, 29 passed
 release-21     ``langur_d2h_1ghz_metal``     4        09:39:16    31, SIGNOFF PASS, 30 passed
-release-22     ``langur_d2h_eco``            6        10:33       running
-release-23     ``langur_d2h_1ghz_eco``       6        10:33       running
+release-22     ``langur_d2h_eco``            6        10:33       30, SIGNOFF PASS, 30 passed
+release-23     ``langur_d2h_1ghz_eco``       6        10:33       40, SIGNOFF PASS, 30 passed
 =============  ============================  =======  ==========  ===================================
 
-The record check of release-19 to release-21 passed 17 of 17 items against ``runs/signoff.csv``.
+Every run's record check passed 17 of 17 items against ``runs/signoff.csv``. Release 1.4's five
+configurations are therefore all signed off in release mode at f8e8ea2.
 
 Grant trace and CI
 ~~~~~~~~~~~~~~~~~~

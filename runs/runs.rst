@@ -1298,3 +1298,23 @@ named in the last column gives the cause and the fix.
      - 0
      - as signoff-13
      - ``releases.rst``
+   * - release-22
+     - f8e8ea2
+     - signoff run --release on langur_d2h_eco: SIGNOFF PASS, 30 checks, record 17 of 17
+     - within the record
+     - 0
+     - within the record
+     - none
+     - 0
+     - as signoff-13
+     - ``releases.rst``
+   * - release-23
+     - f8e8ea2
+     - signoff run --release on langur_d2h_1ghz_eco: SIGNOFF PASS, 30 checks, record 17 of 17
+     - within the record
+     - 0
+     - within the record
+     - none
+     - 0
+     - as signoff-13
+     - ``releases.rst``

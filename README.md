@@ -72,11 +72,11 @@ add only documents and run records. Hashes are the final DEFs' SHA-256, cut to 1
 | 1.1 | c85c3a3 | signoff-7 at 27f4f94: SIGNOFF PASS on both | release-7, release-8 at c85c3a3: SIGNOFF PASS | base 8bfa9487a81e, revision b18cde2b1cf7 |
 | 1.2 | 1bf0f27 | signoff-10 at 1bf0f27, 135 minutes: SIGNOFF PASS on all four | release-9 to release-12 at 1bf0f27: SIGNOFF PASS on all four | 900 MHz as release 1.1; 1.0 GHz base 91351922d6c6, revision b0d94bf414af |
 | 1.3 | d640b31 | signoff-12 at 97c9be4, 78 minutes: SIGNOFF PASS on all five | release-13, 15, 16, 17 and 18 at d640b31: SIGNOFF PASS on all five (release-14 was killed for memory and run again as release-18) | 900 MHz as release 1.1; 1.0 GHz base d5dd3f2d192e, snoop priority 520d9193d74d, merge off 33e8717ee886 |
-| 1.4 | f8e8ea2 | signoff-13 at 09d0e78: SIGNOFF PASS on all five (both snoop-priority runs again in the same checkout after the out-of-memory killer stopped them) | release-19, 20 and 21 at f8e8ea2: SIGNOFF PASS on the two bases and merge off; release-22 and 23 (snoop priority) running | 900 MHz base 86a060e47e5b, snoop priority 0da1c38736e6; 1.0 GHz base 28a44c0946ed, snoop priority 0630370bb396, merge off a7f3be9a54b3 |
+| 1.4 | f8e8ea2 | signoff-13 at 09d0e78: SIGNOFF PASS on all five (both snoop-priority runs again in the same checkout after the out-of-memory killer stopped them) | release-19 to release-23 at f8e8ea2: SIGNOFF PASS on all five | 900 MHz base 86a060e47e5b, snoop priority 0da1c38736e6; 1.0 GHz base 28a44c0946ed, snoop priority 0630370bb396, merge off a7f3be9a54b3 |
 
 ## Open items and known weaknesses
 
-Open items: the release runs of both snoop-priority revisions (release-22 and release-23) are running. `signoff/pending` is empty; the known weaknesses follow.
+Open items: none. Release 1.4 is complete and `signoff/pending` is empty; the known weaknesses follow.
 
 - The 1.0 GHz base has 70 spare clusters (980 spares and 70 tie cells, 1.7% of its 61,814 placed
   instances), not the plan's about 50 and 750: one cluster sits in each of the 10 x 7 tiles that a
