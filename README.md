@@ -122,6 +122,9 @@ Open items: none. Release 1.4 is complete and `signoff/pending` is empty; the kn
 - The project's duplicate finder lists the routed-timing block of `eco/metal.tcl` as a near copy of
   that of `eco/route.tcl`, and the merge-off scripts' argument and netlist reading as near copies of
   `eco/carry.py` and `eco/edits.py`; they were left as signed off.
+- The duplicate finder also pairs the simulation-only check flag, written out in each of the three
+  modules that hold assertions, and the shift check's port declarations and instance with those of
+  the top testbench, which is locked.
 
 ## Building and testing
 
