@@ -51,7 +51,7 @@ where the grades differ, the 900 MHz limit comes first.
 | Outline | 24,250 to 24,500 um2 die | 24,497 um2 (184.41 x 132.84 um), 54.8% utilization | the same, 54.9% | the same, 55.2% | the same, 55.3% | the same, 55.2% |
 | Masks | a metal-only revision changes M1 to M7 and V1 to V6 alone | | | | | only M1 to M7 and V1 to V6 differ from the base's GDS (mask report) |
 | DRC and LVS | no error beyond a stock block's | pass, 0 router violations | pass, 0 router violations | pass, 0 router violations | pass, 0 router violations | pass, 0 router violations |
-| Line and branch coverage; mutants killed | 90%; 85% and 70% | 99.5%, 98.4%; 30 of 30, 20 of 20 | 99.6%, 99.2%; E0MUT | 99.5%, 98.4%; 30 of 30, 20 of 20 | 99.6%, 99.2%; 30 of 30, 20 of 20 | 99.5%, 98.4%; 30 of 30, 20 of 20 |
+| Line and branch coverage; mutants killed | 90%; 85% and 70% | 99.5%, 98.4%; 30 of 30, 20 of 20 | 99.6%, 99.2%; 30 of 30, 20 of 20 | 99.5%, 98.4%; 30 of 30, 20 of 20 | 99.6%, 99.2%; 30 of 30, 20 of 20 | 99.5%, 98.4%; 30 of 30, 20 of 20 |
 | Grant trace against the model | every cycle of every run | 352 of 352 runs over both revisions; grant-trace-6, 99a5b2d | with the base | 55 of 55 runs over both revisions, 22 of them on the final netlists; grant-trace-8, 99a5b2d | with the base | 11 of 11 netlist runs equal to the base's in every cycle with MERGE_OFF 0; metal-regress-2, 99a5b2d |
 | Power at TT on the workload | 46.33 mW (release 1.0.1's); 51.8 mW | 46.21 mW, 36.07 mW of it the macros' figures | 46.24 mW | 51.41 mW, 40.09 mW of it the macros' figures | 51.45 mW | 51.41 mW |
 
